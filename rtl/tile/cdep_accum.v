@@ -1,0 +1,136 @@
+// Bank read-modify-write accumulator
+
+module cdep_accum (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        upd_valid,
+  input  wire [6:0]  upd_word,
+  input  wire        upd_half,
+  input  wire [31:0] upd_value,
+  output wire        bank_read,
+  output wire [6:0]  bank_read_word,
+  input  wire [63:0] bank_read_data,
+  output wire        bank_write,
+  output wire [6:0]  bank_write_word,
+  output wire [63:0] bank_write_data,
+  output wire [63:0] bank_write_mask,
+  output wire        overflow
+);
+
+  // Stage registers: read data arrives in stage 1, the add runs in
+  // stage 2, stage 3 holds the write and stage 4 the word just written.
+  reg        read_valid;
+  reg [6:0]  read_word;
+  reg        read_half;
+  reg [31:0] read_value;
+  reg        read_match_two;
+  reg        read_match_three;
+  reg        read_match_one;
+
+  reg        add_valid;
+  reg [6:0]  add_word;
+  reg        add_half;
+  reg [31:0] add_value;
+  reg        add_match_one;
+  reg [63:0] add_base;
+
+  reg        write_valid;
+  reg [6:0]  write_word;
+  reg        write_half;
+  reg [63:0] write_data;
+  reg        write_overflow;
+
+  reg [63:0] written_data;
+
+  // Drive the read port straight from the update
+  assign bank_read      = upd_valid;
+  assign bank_read_word = upd_word;
+
+  // Compare word addresses one cycle ahead of their use
+  wire match_one   = read_valid && (read_word == upd_word);
+  wire match_two   = add_valid && (add_word == upd_word);
+  wire match_three = write_valid && (write_word == upd_word);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= upd_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_word        <= upd_word;
+    read_half        <= upd_half;
+    read_value       <= upd_value;
+    read_match_one   <= match_one;
+    read_match_two   <= match_two;
+    read_match_three <= match_three;
+  end
+
+  // Pre-select the read word against the updates read two and three cycles earlier.
+  // The update three ahead lands at the edge that sampled this read, so the macro's
+  // data is undefined for that word and the written copy must win.
+  wire [63:0] preselect = read_match_two   ? write_data :
+                          read_match_three ? written_data :
+                          bank_read_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= read_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    add_word      <= read_word;
+    add_half      <= read_half;
+    add_value     <= read_value;
+    add_match_one <= read_match_one;
+    add_base      <= preselect;
+  end
+
+  // Select the newest word and add into its half
+  wire [63:0] base_word = add_match_one ? write_data : add_base;
+  wire [31:0] operand   = add_half ? base_word[63:32] : base_word[31:0];
+  wire [31:0] other     = add_half ? base_word[31:0] : base_word[63:32];
+  wire [31:0] sum       = operand + add_value;
+  wire        wrapped   = (operand[31] == add_value[31]) && (sum[31] != operand[31]);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid    <= 1'b0;
+      write_overflow <= 1'b0;
+    end else begin
+      write_valid    <= add_valid;
+      write_overflow <= add_valid && wrapped;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_word <= add_word;
+    write_half <= add_half;
+    write_data <= add_half ? {sum, other} : {other, sum};
+  end
+
+  // Present the write, masked to the updated half
+  assign bank_write      = write_valid;
+  assign bank_write_word = write_word;
+  assign bank_write_data = write_data;
+  assign bank_write_mask = write_half ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
+  assign overflow        = write_overflow;
+
+  // Keep the landed word one more cycle for the read that met it
+  always @(posedge clk) begin
+    written_data <= write_data;
+  end
+
+  // Check that each read is written back three cycles later, and nothing else is
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(bank_read, 3) |-> (bank_write && (bank_write_word == $past(bank_read_word, 3))));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    bank_write |-> $past(bank_read, 3));
+
+endmodule
