@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second round did the same on the plan's command, reset and seam rules.
+Every finding that held is listed below with the fix now in the
+specification and the testbench run or flow check that covers it. Runs are
+named as ``+test=NAME`` of the top-level testbench (tb/README.rst).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A move from y = 6.75 to 7.25 in tile 0 leaves the tile, and in tile 1's
+       frame y1 = -0.25 does not fit an unsigned format. Both segments are
+       lost, and the seam nodes break charge conservation.
+     - high
+     - Signed 5.11 coordinates with one cell of margin. A move is delivered
+       once to each tile it touches, and each tile deposits only the
+       segments in its own cells. The relay point does not change when all
+       coordinates shift by whole cells.
+     - ``faces`` (every internal and outer face, the shared line); model
+       test over tile pairs
+   * - R2
+     - The rule for ``LANES`` could pick a value whose rate fails the locked
+       throughput goal.
+     - high
+     - The accepted rates for 2 to 4 lanes follow the chosen value
+       (4,000 / ceil(8 / ``LANES``) per 1,000 cycles, less 0.5%).
+     - first synthesis record in runs/; ``workload`` figure
+   * - R3
+     - The rate of two particles per cycle holds only for one arrival order.
+     - medium
+     - The sustained workload is stated as conflict-free. Random and
+       single-tile traffic are conflict cases with their own rates.
+     - ``workload`` asserts the order; ``conflict`` prints its rates
+   * - R4
+     - W = 0 makes 256 - W wrap to 0 in 8 bits, so a segment deposits
+       nothing. Two full-scale 32-bit updates wrap.
+     - medium
+     - ``F x (256 - W)`` is formed as ``(F << 8) - F x W``. Products are
+       scaled for 8 bits of headroom, and the bank-3 node takes the
+       segment's total minus the other three, so a segment deposits exactly
+       its flux. A wrap sets a sticky overflow bit.
+     - ``limits`` (W = 0, 256 and 257 full-scale updates); model test
+   * - R5
+     - A read sampled at the edge where a write of the other half of the same
+       word lands takes the macro's undefined value.
+     - medium
+     - Forwarding compares word addresses and carries the whole word. The
+       write stays masked to its half. The macro model returns X on such a
+       collision, so a missed case shows.
+     - ``hazards`` (distances 1 to 4, one node and both halves); bank loop
+       unit test; write-latency assertion
+   * - R6
+     - The line held by all four tiles cannot pass through one chain of seam
+       buffers without being counted three or five times.
+     - medium
+     - Tile 0 writes the line only into 0|1, tile 1 adds it and writes 1|3,
+       tile 2 writes 2|3, and tile 3 adds both.
+     - ``drain_seams`` (faces sum to 2, the line to 4)
+   * - R7
+     - A ring reset that ends on the register flit of a passing frame makes
+       the node read that flit as a header.
+     - high
+     - Frames end with an idle cycle. A node in reset drives
+       ``ring_out_valid`` low, and a node leaving reset or meeting a wrong
+       length discards flits until idle.
+     - ``ring`` (a ring reset at each flit, readback of every register)
+   * - R8
+     - A handshake takes longer than a ring write arrives, so a second write
+       changes the data under an open request.
+     - medium
+     - Shadow registers in the ring domain. One apply copies them through one
+       handshake. Writes during an open apply are refused and counted.
+     - ``ring`` (back-to-back writes and an apply under full traffic)
+   * - R9
+     - A clear or BIST accepted during a stalled drain zeroes tiles that are
+       not yet sent.
+     - medium
+     - Commands run one at a time. A drain ends when ``cur_last`` is taken.
+       A command during another is refused and flagged. A BIST must be
+       followed by a clear.
+     - ``drain_seams`` (clear and BIST in each drain phase, ``cur_ready``
+       low)
+   * - R10
+     - A 162 x 81 um partition cannot hold its logic at 52% utilization.
+     - medium
+     - The outline is sized from the scan-swapped netlist plus the growth of
+       tree and repair.
+     - floorplan check in CI; utilization on the final placement
+   * - R11
+     - Partition flops clocked later than the top's boundary registers need
+       hold buffers on every partition input at the fast corner.
+     - medium
+     - Every partition port is registered at its pins. The top's tree feeds
+       each partition clock pin earlier by the partition's measured
+       insertion delay.
+     - flat timing script, hold at the fast corner
+   * - R12
+     - A ceiling of twice the planned cell count lets a partition three
+       times the estimate pass the size check.
+     - medium
+     - None. The ceiling stays, because synthesis settings alone move the
+       count by half. The estimate is held by the choice of ``LANES`` and
+       the area by the outline.
+     - cell count at first synthesis in runs/
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Particles accepted between the end of a drain and the following clear
+       are deposited and then erased by that clear. The same holds after a
+       BIST and after a core reset.
+     - high
+     - After a core reset, a BIST or a drain, both ``ptclN_ready`` stay low
+       until a clear has completed. Apply may still run.
+     - ``commands`` (both valids held high through drain, BIST and reset)
+   * - S2
+     - After a ring reset alone during a stalled drain, the ring side forgets
+       the drain, accepts a clear, and takes the drain's acknowledge as the
+       clear's. After a core reset alone, the still-high request restarts the
+       drain.
+     - high
+     - The core's busy level crosses to the ring. After a ring reset,
+       commands and shadow writes are refused until it reads low. A request
+       that is high when the core leaves reset is acknowledged as aborted
+       without running.
+     - ``resets`` (ring reset and core reset during a stalled drain)
+   * - S3
+     - A command that waits for the partitions' registered idle signal can
+       start while an isolated particle is still crossing into a partition.
+     - high
+     - The top counts particles sent to each partition against the
+       partition's retire pulses, dropped particles included, and starts a
+       command only when the counts agree and the router is empty.
+     - ``commands`` (apply, clear and drain at every offset 0 to 20 from one
+       particle)
+   * - S4
+     - Two tiles each hold a node value that fits, but their seam sum wraps
+       during the drain and nothing reports it.
+     - medium
+     - Every seam addition is checked for signed overflow and sets a sticky
+       flag that the ring reads.
+     - ``limits`` (two-tile and four-tile sums that wrap)
+
+Changes after review
+--------------------
+
+The bank of a node is selected by the parities of its two transverse
+indices, as planned, but skewed by bits of ``i`` (specification, section
+Banks). The four nodes of a segment still fall in four banks, and the eight
+nodes of an x line segment now fall in all four banks of a component, so the
+drain reads one beat in one cycle without a transpose buffer. The node of a
+segment that takes the remainder is the one in bank 3. Both choices are
+covered by the model test and by every drain comparison in the testbench.
