@@ -1,0 +1,35 @@
+include = "signoff/cdep_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cdep_top/results/asap7/cdep_top/base/1_synth.v"
+odb = "build/cdep_top/results/asap7/cdep_top/base/6_final.odb"
+gds = "build/cdep_top/results/asap7/cdep_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdep_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdep_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "cdep_tile"
+lef = "build/cdep_tile/views/cdep_tile.lef"
+gds = "build/cdep_tile/results/asap7/cdep_tile/base/6_final.gds"
+lib = { slow = "build/cdep_tile/views/cdep_tile_slow.lib", fast = "build/cdep_tile/views/cdep_tile_fast.lib", typical = "build/cdep_tile/views/cdep_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
