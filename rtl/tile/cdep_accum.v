@@ -23,22 +23,27 @@ module cdep_accum (
   reg [6:0]  read_word;
   reg        read_half;
   reg [31:0] read_value;
+  reg        read_match_one;
   reg        read_match_two;
   reg        read_match_three;
-  reg        read_match_one;
 
   reg        add_valid;
   reg [6:0]  add_word;
   reg        add_half;
   reg [31:0] add_value;
-  reg        add_match_one;
-  reg [63:0] add_base;
+  reg        add_take_sum;
+  reg        add_take_other;
+  reg        add_take_read;
+  reg [31:0] add_read_operand;
+  reg [31:0] add_read_other;
 
   reg        write_valid;
   reg [6:0]  write_word;
   reg        write_half;
-  reg [63:0] write_data;
-  reg        write_overflow;
+  reg [31:0] write_sum;
+  reg [31:0] write_other;
+  reg        write_operand_sign;
+  reg        write_value_sign;
 
   reg [63:0] written_data;
 
@@ -71,10 +76,11 @@ module cdep_accum (
   // Pre-select the read word against the updates read two and three cycles earlier.
   // The update three ahead lands at the edge that sampled this read, so the macro's
   // data is undefined for that word and the written copy must win.
-  wire [63:0] preselect = read_match_two   ? write_data :
+  wire [63:0] preselect = read_match_two   ? bank_write_data :
                           read_match_three ? written_data :
                           bank_read_data;
 
+  // Split the word into the half to update and the half to keep
   always @(posedge clk) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
@@ -84,53 +90,62 @@ module cdep_accum (
   end
 
   always @(posedge clk) begin
-    add_word      <= read_word;
-    add_half      <= read_half;
-    add_value     <= read_value;
-    add_match_one <= read_match_one;
-    add_base      <= preselect;
+    add_word         <= read_word;
+    add_half         <= read_half;
+    add_value        <= read_value;
+    add_take_sum     <= read_match_one && (read_half == add_half);
+    add_take_other   <= read_match_one && (read_half != add_half);
+    add_take_read    <= !read_match_one;
+    add_read_operand <= read_half ? preselect[63:32] : preselect[31:0];
+    add_read_other   <= read_half ? preselect[31:0] : preselect[63:32];
   end
 
-  // Select the newest word and add into its half
-  wire [63:0] base_word = add_match_one ? write_data : add_base;
-  wire [31:0] operand   = add_half ? base_word[63:32] : base_word[31:0];
-  wire [31:0] other     = add_half ? base_word[31:0] : base_word[63:32];
-  wire [31:0] sum       = operand + add_value;
-  wire        wrapped   = (operand[31] == add_value[31]) && (sum[31] != operand[31]);
+  // Select between the update read one cycle earlier and the pre-selected word, then add.
+  // The selects are one-hot and settled, so only one gate sits in front of the adder.
+  wire [31:0] operand = ({32{add_take_sum}} & write_sum) |
+                        ({32{add_take_other}} & write_other) |
+                        ({32{add_take_read}} & add_read_operand);
+  wire [31:0] other   = ({32{add_take_sum}} & write_other) |
+                        ({32{add_take_other}} & write_sum) |
+                        ({32{add_take_read}} & add_read_other);
+  wire [31:0] sum     = operand + add_value;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_valid    <= 1'b0;
-      write_overflow <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      write_valid    <= add_valid;
-      write_overflow <= add_valid && wrapped;
+      write_valid <= add_valid;
     end
   end
 
   always @(posedge clk) begin
-    write_word <= add_word;
-    write_half <= add_half;
-    write_data <= add_half ? {sum, other} : {other, sum};
+    write_word         <= add_word;
+    write_half         <= add_half;
+    write_sum          <= sum;
+    write_other        <= other;
+    write_operand_sign <= operand[31];
+    write_value_sign   <= add_value[31];
   end
 
   // Present the write, masked to the updated half
   assign bank_write      = write_valid;
   assign bank_write_word = write_word;
-  assign bank_write_data = write_data;
+  assign bank_write_data = write_half ? {write_sum, write_other} : {write_other, write_sum};
   assign bank_write_mask = write_half ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
-  assign overflow        = write_overflow;
+
+  // Flag a signed wrap of the updated half
+  assign overflow = write_valid && (write_operand_sign == write_value_sign) && (write_sum[31] != write_operand_sign);
 
   // Keep the landed word one more cycle for the read that met it
   always @(posedge clk) begin
-    written_data <= write_data;
+    written_data <= bank_write_data;
   end
 
   // Check that each read is written back three cycles later, and nothing else is
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bank_read, 3) |-> (bank_write && (bank_write_word == $past(bank_read_word, 3))));
+    !$past(bank_read, 3) || (bank_write && (bank_write_word == $past(bank_read_word, 3))));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    bank_write |-> $past(bank_read, 3));
+    !bank_write || $past(bank_read, 3));
 
 endmodule
