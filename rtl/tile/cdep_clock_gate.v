@@ -1,17 +1,17 @@
 // Clock gate
 
 module cdep_clock_gate (
-    input  wire clk,
-    input  wire enable,
-    input  wire test_enable,
-    output wire gclk
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gclk
 );
 
-    ICGx1_ASAP7_75t_R u_icg (
-        .CLK  (clk),
-        .ENA  (enable),
-        .SE   (test_enable),
-        .GCLK (gclk)
-    );
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
 
 endmodule
