@@ -18,17 +18,15 @@ package cdep_model_pkg;
   bit           model_beat_overflow;
   current_t     model_seam [4][3][16][8];
 
+  // Nested loops over nodes are written as one flat loop because Verilator unrolls small constant loops,
+  // which multiplies its build time and memory many times over.
   function automatic void model_clear();
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < 3; c++) begin
-        model_flux[p][c] = 0;
-        for (int i = 0; i < 16; i++)
-          for (int j = 0; j < 8; j++)
-            for (int k = 0; k < 8; k++)
-              model_grid[p][c][i][j][k] = '0;
-      end
+    for (int n = 0; n < 4 * 3 * 1024; n++)
+      model_grid[n / 3072][(n / 1024) % 3][(n / 64) % 16][(n / 8) % 8][n % 8] = '0;
+    for (int n = 0; n < 12; n++)
+      model_flux[n / 3][n % 3] = 0;
+    for (int p = 0; p < 4; p++)
       model_overflow[p] = 1'b0;
-    end
     model_dropped = 0;
     model_seam_overflow = 1'b0;
   endfunction
@@ -236,51 +234,55 @@ package cdep_model_pkg;
 
   // Build the drain beats in model_beat through the four seam buffers
   function automatic void model_drain_fill();
+    int t;
+    int c;
+    int i;
+    int j;
+    int k;
+    int n;
     int count;
-    bit send;
     current_t value;
     logic [255:0] beat;
 
     count = 0;
     model_beat_overflow = 1'b0;
-    for (int t = 0; t < 4; t++)
-      for (int c = 0; c < 3; c++)
-        for (int k = 0; k < 8; k++)
-          for (int j = 0; j < 8; j++) begin
-            send = (t == 3) || (t == 2 && j <= 6) || (t == 1 && k <= 6) || (t == 0 && j <= 6 && k <= 6);
-            for (int h = 0; h < 2; h++) begin
-              for (int n = 0; n < 8; n++) begin
-                value = model_grid[t][c][8 * h + n][j][k];
+    for (int index = 0; index < 4 * 3 * 1024; index++) begin
+      t = index / 3072;
+      c = (index / 1024) % 3;
+      k = (index / 128) % 8;
+      j = (index / 16) % 8;
+      i = index % 16;
+      n = index % 8;
+      value = model_grid[t][c][i][j][k];
 
-                // Add the partial sums of lower tiles
-                if (t == 1 && j == 0)
-                  value = model_seam_add(value, model_seam[0][c][8 * h + n][k]);
-                if (t == 2 && k == 0)
-                  value = model_seam_add(value, model_seam[1][c][8 * h + n][j]);
-                if (t == 3 && k == 0)
-                  value = model_seam_add(value, model_seam[2][c][8 * h + n][j]);
-                if (t == 3 && j == 0)
-                  value = model_seam_add(value, model_seam[3][c][8 * h + n][k]);
+      // Add the partial sums of lower tiles
+      if (t == 1 && j == 0)
+        value = model_seam_add(value, model_seam[0][c][i][k]);
+      if (t == 2 && k == 0)
+        value = model_seam_add(value, model_seam[1][c][i][j]);
+      if (t == 3 && k == 0)
+        value = model_seam_add(value, model_seam[2][c][i][j]);
+      if (t == 3 && j == 0)
+        value = model_seam_add(value, model_seam[3][c][i][k]);
 
-                // Write the face lines for higher tiles
-                // The shared line goes only through 0|1 and 1|3 on the way from tile 0 to tile 3.
-                if (t == 0 && j == 7)
-                  model_seam[0][c][8 * h + n][k] = value;
-                if (t == 0 && k == 7)
-                  model_seam[1][c][8 * h + n][j] = (j == 7) ? '0 : value;
-                if (t == 1 && k == 7)
-                  model_seam[2][c][8 * h + n][j] = value;
-                if (t == 2 && j == 7)
-                  model_seam[3][c][8 * h + n][k] = value;
+      // Write the face lines for higher tiles
+      // The shared line goes only through 0|1 and 1|3 on the way from tile 0 to tile 3.
+      if (t == 0 && j == 7)
+        model_seam[0][c][i][k] = value;
+      if (t == 0 && k == 7)
+        model_seam[1][c][i][j] = (j == 7) ? '0 : value;
+      if (t == 1 && k == 7)
+        model_seam[2][c][i][j] = value;
+      if (t == 2 && j == 7)
+        model_seam[3][c][i][k] = value;
 
-                beat[32 * n +: 32] = value;
-              end
-              if (send) begin
-                model_beat[count] = beat;
-                count = count + 1;
-              end
-            end
-          end
+      // Send the line from the highest tile that holds it
+      beat[32 * n +: 32] = value;
+      if (n == 7 && (t == 3 || (t == 2 && j <= 6) || (t == 1 && k <= 6) || (t == 0 && j <= 6 && k <= 6))) begin
+        model_beat[count] = beat;
+        count = count + 1;
+      end
+    end
     if (model_beat_overflow)
       model_seam_overflow = 1'b1;
   endfunction
@@ -288,10 +290,8 @@ package cdep_model_pkg;
   function automatic longint model_component_sum(input int p, input int comp);
     longint sum;
     sum = 0;
-    for (int i = 0; i < 16; i++)
-      for (int j = 0; j < 8; j++)
-        for (int k = 0; k < 8; k++)
-          sum = sum + longint'(model_grid[p][comp][i][j][k]);
+    for (int n = 0; n < 1024; n++)
+      sum = sum + longint'(model_grid[p][comp][n / 64][(n / 8) % 8][n % 8]);
     return sum;
   endfunction
 
