@@ -17,8 +17,8 @@ module cdep_accum (
   output wire        overflow
 );
 
-  // Stage registers: read data arrives in stage 1, the add runs in
-  // stage 2, stage 3 holds the write and stage 4 the word just written.
+  // Read data arrives in stage 1 and the add runs in stage 2. Stage 3 holds
+  // the write, and stage 4 the word that has just landed.
   reg        read_valid;
   reg [6:0]  read_word;
   reg        read_half;

@@ -25,7 +25,7 @@ module cdep_bank (
                            drain_read  ? drain_word :
                            accum_read_word;
 
-  // Select the write port; a clear writes zeros to the whole word
+  // Select the write port, where a clear writes zeros to the whole word
   wire        write_enable = bist_active ? bist_write : (drain_write || accum_write);
   wire [6:0]  write_word   = bist_active ? bist_word :
                              drain_write ? drain_word :

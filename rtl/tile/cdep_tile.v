@@ -147,7 +147,7 @@ module cdep_tile #(
     .flux_weight (flux_weight)
   );
 
-  // Component pipes; bank b of component c is entry 4c + b of every bus below
+  // Component pipes, with bank b of component c at entry 4c + b of each bus below
   wire [11:0]  upd_valid;
   wire [83:0]  upd_word;
   wire [11:0]  upd_half;

@@ -43,7 +43,7 @@ module cdep_tile_drain (
     end
   end
 
-  // Map the line to each bank's word; Jx skews its word by the bank
+  // Map the line to the word of each bank, skewed by the bank for Jx
   wire [6:0] word_x [0:3];
   wire [6:0] word_y = {h, j, k};
   wire [6:0] word_z = {h, k, j};
@@ -83,7 +83,7 @@ module cdep_tile_drain (
     return_k0        <= k[0];
   end
 
-  // Order the eight currents by node; bank and half come from the node's i bits
+  // Order the eight currents by node, taking bank and half from the i bits
   reg [255:0] ordered;
   integer n;
   reg [1:0] bank;
