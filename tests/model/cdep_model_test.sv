@@ -373,6 +373,33 @@ module cdep_model_test;
     end
   endfunction
 
+  // Wrap one node sum and check the sticky flag of its tile only
+  function automatic void check_overflow();
+    logic [97:0] move;
+    bit          result;
+
+    // Move far in x through the middle of one cell at full charge
+    move = record(0, 10 * 2048 + 1, 3 * 2048 + 1024, 4 * 2048 + 1024, 11 * 2048 - 1, 3 * 2048 + 1024, 4 * 2048 + 1024);
+
+    model_clear();
+    fill_grid(1'b0, 32'sh7FFF_FFFF - 32'sh0200_0000);
+    result = model_deposit(2, move, 16'sh7FFF);
+    check(!model_overflow[2], "no flag below the limit");
+    fill_grid(1'b0, 32'sh7FFF_FF00);
+    result = model_deposit(2, move, 16'sh7FFF);
+    check(model_overflow[2] && !model_overflow[0] && !model_overflow[1] && !model_overflow[3],
+          "positive wrap flags tile 2 only");
+    fill_grid(1'b0, '0);
+    result = model_deposit(2, move, 16'sh7FFF);
+    check(model_overflow[2], "flag stays set");
+    model_clear();
+    check(!model_overflow[2], "clear resets the flag");
+    fill_grid(1'b0, -32'sh7FFF_FF00);
+    result = model_deposit(1, move, -16'sh7FFF);
+    check(model_overflow[1] && !model_overflow[2], "negative wrap flags tile 1");
+    model_clear();
+  endfunction
+
   // Deposit random moves over the tile group and check conservation
   function automatic void check_conservation(input int count);
     int                 first [3];
@@ -716,6 +743,8 @@ module cdep_model_test;
     check_drops();
     $display("model test: routing, %0d failures so far", failures);
     check_routing();
+    $display("model test: node overflow, %0d failures so far", failures);
+    check_overflow();
     $display("model test: conservation over %0d moves, seed %0d, %0d failures so far", moves, seed, failures);
     check_conservation(moves);
     $display("  moves in one tile %0d, tile pairs in y %0d, in z %0d, diagonal %0d, half outside %0d",
