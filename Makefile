@@ -1,0 +1,119 @@
+# Deposition block implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LANES ?=
+TILE_DESIGN ?= designs/cdep_tile.json
+TOP_DESIGN ?= design.json
+
+BUILD := build
+HASH := flow/hash.sh
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# The platform resets DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin, and the swap needs DFFHQN flops.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top \
+	check-floorplan ci-flow early clean-tile clean-top FORCE
+all: place-top
+
+# Partition
+TILE_WORK := $(BUILD)/cdep_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/cdep_tile/base
+TILE_CONFIG := flow/cdep_tile/config.mk
+TILE_RTL = $(shell tclsh flow/files.tcl $(TILE_DESIGN) .)
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TILE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	LANES=$(LANES) DESIGN_JSON=$(abspath $(TILE_DESIGN))
+
+$(TILE_WORK)/synth.stamp: FORCE
+	@$(HASH) $@ $(TILE_RTL) $(TILE_DESIGN) $(TILE_CONFIG)@Synthesis flow/common.mk@Synthesis flow/files.tcl \
+		constraints/cdep_tile.func.sdc "LANES=$(LANES)" "DONT_USE=$(DONT_USE)"
+
+$(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp FORCE
+	@$(HASH) $@ $< $(TILE_CONFIG)@Floorplan $(TILE_CONFIG)@Routing flow/common.mk@Floorplan \
+		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl
+
+$(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp FORCE
+	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_WORK)/synth.stamp
+	rm -f $(TILE_RESULTS)/1_*
+	$(TILE_ORFS) synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_WORK)/floorplan.stamp $(TILE_RESULTS)/1_synth.odb
+	$(TILE_ORFS) do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_WORK)/place.stamp $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) do-place
+
+synth-tile: $(TILE_RESULTS)/1_synth.odb
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+place-tile: $(TILE_RESULTS)/3_place.odb
+
+# Abstract of the placed partition for the top: LEF, and a timing view a corner, each in its own session
+TILE_VIEWS := $(TILE_WORK)/views
+$(TILE_VIEWS)/cdep_tile.lef: $(TILE_RESULTS)/3_place.odb flow/cdep_tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow fast; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cdep_tile/abstract.tcl CDEP_VIEW_CORNER=$$corner \
+			CDEP_VIEWS=$(CURDIR)/$(TILE_VIEWS) CDEP_SDC=$(CURDIR)/constraints/cdep_tile.func.sdc || exit 1; \
+	done
+abstract-tile: $(TILE_VIEWS)/cdep_tile.lef
+
+# Top
+TOP_WORK := $(BUILD)/cdep_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/cdep_top/base
+TOP_CONFIG := flow/cdep_top/config.mk
+TOP_RTL = $(shell tclsh flow/files.tcl $(TOP_DESIGN) .)
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	DESIGN_JSON=$(abspath $(TOP_DESIGN)) CDEP_VIEWS=$(CURDIR)/$(TILE_VIEWS)
+
+$(TOP_WORK)/synth.stamp: $(TILE_VIEWS)/cdep_tile.lef FORCE
+	@$(HASH) $@ $(TOP_RTL) $(TOP_DESIGN) $(TOP_CONFIG)@Synthesis flow/common.mk@Synthesis flow/files.tcl \
+		constraints/cdep_top.func.sdc $(TILE_VIEWS)/cdep_tile_slow.lib "DONT_USE=$(DONT_USE)"
+
+$(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
+	@$(HASH) $@ $< $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Routing flow/common.mk@Floorplan $(TILE_VIEWS)/cdep_tile.lef \
+		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/scan_swap.tcl
+
+$(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
+	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.stamp
+	rm -f $(TOP_RESULTS)/1_*
+	$(TOP_ORFS) synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.stamp $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place
+
+synth-top: $(TOP_RESULTS)/1_synth.odb
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+
+# Floorplan and scan targets on the placed databases
+check-floorplan: $(TILE_RESULTS)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl -- cdep_tile $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG)
+	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+		$(OPENROAD) scripts/check_floorplan.tcl -- cdep_top $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG); fi
+
+# Partition through global placement, stopping on unconstrained endpoints, unmatched names,
+# illegal macros and unconnected supplies
+ci-flow: $(TILE_WORK)/ci.stamp
+$(TILE_WORK)/ci.stamp: $(TILE_RESULTS)/3_place.odb scripts/check_flow.tcl
+	$(OPENROAD) scripts/check_flow.tcl -- $(TILE_RESULTS)/3_place.odb $(CURDIR)/constraints/cdep_tile.func.sdc
+	$(OPENROAD) scripts/check_floorplan.tcl -- cdep_tile $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG)
+	touch $@
+
+clean-tile:
+	rm -rf $(TILE_WORK)
+
+clean-top:
+	rm -rf $(TOP_WORK)
+
+FORCE:

@@ -1,0 +1,39 @@
+# Deposition partition
+
+export DESIGN_NAME = cdep_tile
+export DESIGN_NICKNAME = cdep_tile
+LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+DESIGN_JSON ?= $(LEVEL_DIR)/../../designs/cdep_tile.json
+
+include $(LEVEL_DIR)/../common.mk
+
+export SDC_FILE = $(ROOT_DIR)/constraints/cdep_tile.func.sdc
+export CDEP_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+FAST_MACRO_LIBS = $(SLOW_MACRO_LIBS)
+
+# Synthesis
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export CDEP_UTILIZATION = 0.52
+export CDEP_GROWTH = 1.16
+export CDEP_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement
+export CDEP_CHAINS = 8
+export CDEP_CHAIN_BASE = 0
+export CDEP_ASYNC_INPUTS =
+export PLACE_DENSITY = 0.62
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,42 @@
+# Deposition block top
+
+export DESIGN_NAME = cdep_top
+export DESIGN_NICKNAME = cdep_top
+LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+DESIGN_JSON ?= $(LEVEL_DIR)/../../design.json
+
+include $(LEVEL_DIR)/../common.mk
+
+export SDC_FILE = $(ROOT_DIR)/constraints/cdep_top.func.sdc
+export CDEP_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CDEP_VIEWS)/cdep_tile.lef
+SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CDEP_VIEWS)/cdep_tile_slow.lib
+FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CDEP_VIEWS)/cdep_tile_fast.lib
+
+# Synthesis
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export CDEP_SPINE = 50
+export CDEP_CHANNEL = 8
+export CDEP_SEAM_GAP = 4
+export CDEP_BUMP_PITCH = 50
+export CDEP_PAD = 16
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
+
+# Placement
+export CDEP_CHAINS = 8
+export CDEP_CHAIN_BASE = 32
+export CDEP_ASYNC_INPUTS = rst_n ring_rst_n
+export PLACE_DENSITY = 0.60
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

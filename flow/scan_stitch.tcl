@@ -1,0 +1,155 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(CDEP_CHAINS)
+set base $::env(CDEP_CHAIN_BASE)
+set longest 1000
+
+# Group the scan flops by clock domain
+set domains {}
+set claimed {}
+foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $claimed [$inst getName]]} continue
+        dict set claimed [$inst getName] [get_name $clock]
+        dict lappend domains [get_name $clock] $inst
+    }
+}
+set total [dict size $claimed]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $claimed [$inst getName]]} {
+        utl::error FLW 940 "scan flop [$inst getName] is reached by no clock"
+    }
+}
+
+# Share the chains between the domains by size, one at least each
+set shares {}
+set left $chains
+set domain_names [lsort [dict keys $domains]]
+foreach name $domain_names {
+    dict set shares $name 1
+    incr left -1
+}
+while {$left > 0} {
+    set best ""
+    foreach name $domain_names {
+        set load [expr {double([llength [dict get $domains $name]]) / [dict get $shares $name]}]
+        if {$best eq "" || $load > $best_load} {
+            set best $name
+            set best_load $load
+        }
+    }
+    dict incr shares $best
+    incr left -1
+}
+
+# A flop whose data comes from another domain or an asynchronous input is a synchronizer's first stage
+proc sources {net depth} {
+    set found {}
+    if {$net eq "NULL" || $depth > 24} { return $found }
+    foreach bterm [$net getBTerms] {
+        lappend found [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+            lappend found [list register [$inst getName]]
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend found {*}[sources [$input getNet] [expr {$depth + 1}]] }
+        }
+    }
+    return $found
+}
+proc first_stage {inst clock} {
+    global claimed
+    foreach source [sources [[$inst findITerm D] getNet] 0] {
+        lassign $source kind name
+        if {$kind eq "port" && $name in $::env(CDEP_ASYNC_INPUTS)} { return 1 }
+        if {$kind eq "register" && [dict exists $claimed $name] && [dict get $claimed $name] ne $clock} { return 1 }
+    }
+    return 0
+}
+
+# Cut each domain into stripes by x, up the west half and down the east half
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+set ordered {}
+foreach name $domain_names {
+    set count [dict get $shares $name]
+    set flops {}
+    foreach inst [dict get $domains $name] {
+        lassign [location $inst] x y
+        lappend flops [list $x $y $inst]
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set size [llength $flops]
+    for {set i 0} {$i < $count} {incr i} {
+        set stripe [lrange $flops [expr {$i * $size / $count}] [expr {($i + 1) * $size / $count - 1}]]
+        set half [expr {[llength $stripe] / 2}]
+        set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+        set chain {}
+        foreach flop [concat $up $down] {
+            lappend chain [lindex $flop 2]
+        }
+        lappend ordered [list $name $chain]
+    }
+}
+
+# Stitch, ending no chain on a synchronizer's first stage
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set index $base
+foreach entry $ordered {
+    lassign $entry clock chain
+    set length [llength $chain]
+    if {$length > $longest} {
+        utl::error FLW 941 "chain $index would hold $length flops"
+    }
+    for {set tail [expr {$length - 1}]} {$tail > 0 && [first_stage [lindex $chain $tail] $clock]} {incr tail -1} {}
+    if {$tail != $length - 1} {
+        set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # Drive the port through an inverter on odd chains, since every SDFH stage inverts
+    set out [[$block findBTerm "scan_out\[$index\]"] getNet]
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    set inverted [expr {$length % 2}]
+    set master [$db findMaster [expr {$inverted ? "INVx1_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
+    set driver [odb::dbInst_create $block $master "scan_out_driver_$index"]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $out
+    lassign [location [lindex $chain end]] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+
+    puts $report "chain $index clock $clock length $length inverted $inverted"
+    puts $report "  [join [lmap inst $chain {$inst getName}] "\n  "]"
+    utl::info FLW 942 "chain $index: $length flops on $clock, ends [[lindex $chain end] getName]"
+    incr index
+}
+close $report
+utl::info FLW 943 "stitched $total flops into [llength $ordered] chains"
