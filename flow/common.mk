@@ -8,7 +8,7 @@ export FLOW_VARIANT = base
 
 # Synthesis
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,18 +8,18 @@ set longest 1000
 
 # Group the scan flops by clock domain
 set domains {}
-set claimed {}
+set ::scan_clock {}
 foreach clock [all_clocks] {
     foreach cell [all_registers -clock $clock -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $claimed [$inst getName]]} continue
-        dict set claimed [$inst getName] [get_name $clock]
+        if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $::scan_clock [$inst getName]]} continue
+        dict set ::scan_clock [$inst getName] [get_name $clock]
         dict lappend domains [get_name $clock] $inst
     }
 }
-set total [dict size $claimed]
+set total [dict size $::scan_clock]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $claimed [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $::scan_clock [$inst getName]]} {
         utl::error FLW 940 "scan flop [$inst getName] is reached by no clock"
     }
 }
@@ -66,11 +66,10 @@ proc sources {net depth} {
     return $found
 }
 proc first_stage {inst clock} {
-    global claimed
     foreach source [sources [[$inst findITerm D] getNet] 0] {
         lassign $source kind name
         if {$kind eq "port" && $name in $::env(CDEP_ASYNC_INPUTS)} { return 1 }
-        if {$kind eq "register" && [dict exists $claimed $name] && [dict get $claimed $name] ne $clock} { return 1 }
+        if {$kind eq "register" && [dict exists $::scan_clock $name] && [dict get $::scan_clock $name] ne $clock} { return 1 }
     }
     return 0
 }

@@ -75,8 +75,8 @@ foreach inst [$block getInsts] {
     }
 }
 check [expr {$illegal == 0}] "$illegal macros outside the core or not fixed"
-set violations [check_placement -verbose]
-check [expr {$violations == 0}] "check_placement finds $violations violations"
+set result [catch {check_placement -verbose} message]
+check [expr {$result == 0}] "check_placement[expr {$result ? ": $message" : " is clean"}]"
 
 # Every supply pin on its net, and each net a connected grid
 puts "supplies"
