@@ -24,17 +24,91 @@ module cdep_flux (
   output reg [23:0] flux_weight
 );
 
+  reg        stage_valid;
+  reg  [1:0] stage_slot;
+  reg        stage_last;
+  reg        stage_drop;
+  reg        stage_own;
+  reg  [9:0] stage_cell;
+  reg [15:0] stage_charge;
+  reg [35:0] stage_displacement;
+  reg [23:0] stage_weight;
+  wire       stage_clock;
+  wire       output_clock;
+
+  // Move the tags
   always @(posedge clk) begin
     if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_slot <= 2'd0;
+      stage_last <= 1'b0;
       flux_valid <= 1'b0;
       flux_slot <= 2'd0;
       flux_last <= 1'b0;
-      flux_drop <= 1'b0;
-      flux_own <= 1'b0;
-      flux_cell <= 10'd0;
-      flux_value <= 48'd0;
-      flux_weight <= 24'd0;
+    end else begin
+      stage_valid <= seg_valid;
+      stage_slot <= seg_slot;
+      stage_last <= seg_last;
+      flux_valid <= stage_valid;
+      flux_slot <= stage_slot;
+      flux_last <= stage_last;
     end
+  end
+
+  // Form displacement and midpoint weight per axis
+  cdep_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  genvar axis;
+  generate
+    for (axis = 0; axis < 3; axis = axis + 1) begin : axis_gen
+      wire [15:0] start = seg_start[16*axis +: 16];
+      wire [15:0] finish = seg_end[16*axis +: 16];
+      wire [15:0] displacement = finish - start;
+      wire [11:0] position_sum = finish[11:0] + start[11:0];
+
+      // Keep 12 bits of the displacement because a kept segment is shorter than one cell
+      always @(posedge stage_clock) begin
+        stage_displacement[12*axis +: 12] <= displacement[11:0];
+        stage_weight[8*axis +: 8] <= position_sum[11:4];
+      end
+    end
+  endgenerate
+
+  always @(posedge stage_clock) begin
+    stage_drop <= seg_drop;
+    stage_own <= seg_own;
+    stage_cell <= seg_cell;
+    stage_charge <= cfg_charge[16*seg_species +: 16];
+  end
+
+  // Multiply charge by displacement
+  cdep_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clock)
+  );
+
+  generate
+    for (axis = 0; axis < 3; axis = axis + 1) begin : product_gen
+      wire signed [27:0] product = $signed(stage_charge) * $signed(stage_displacement[12*axis +: 12]);
+
+      always @(posedge output_clock) begin
+        flux_value[16*axis +: 16] <= product[26:11];
+      end
+    end
+  endgenerate
+
+  always @(posedge output_clock) begin
+    flux_drop <= stage_drop;
+    flux_own <= stage_own;
+    flux_cell <= stage_cell;
+    flux_weight <= stage_weight;
   end
 
 endmodule
