@@ -1,0 +1,20 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // Open the latch while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA || SE;
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
