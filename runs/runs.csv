@@ -2,3 +2,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 tile-synth-1,51a81ea,cdep_tile,synth,48514,,,,,,9665,
 tile-place-vt,51a81ea,cdep_tile,place,48698,-0.133,-3.846,-0.010,0.10,,10326,47.0
 tile-place-1,51a81ea,cdep_tile,place,45868,-0.001,-0.001,-0.009,0.10,,10111,46.0
+tile-lanes-2,a689d64,cdep_tile,synth,49964,,,,,,9828,
+tile-lanes-3,a689d64,cdep_tile,synth,59362,,,,,,11028,
+tile-lanes-4,a689d64,cdep_tile,synth,48514,,,,,,9665,
