@@ -33,7 +33,17 @@ module cdep_flux (
   reg [15:0] stage_charge;
   reg [35:0] stage_displacement;
   reg [23:0] stage_weight;
+  reg        product_valid;
+  reg  [1:0] product_slot;
+  reg        product_last;
+  reg        product_drop;
+  reg        product_own;
+  reg  [9:0] product_cell;
+  reg [23:0] product_weight;
+  reg [65:0] product_low;
+  reg [65:0] product_high;
   wire       stage_clock;
+  wire       product_clock;
   wire       output_clock;
 
   // Move the tags
@@ -42,6 +52,9 @@ module cdep_flux (
       stage_valid <= 1'b0;
       stage_slot <= 2'd0;
       stage_last <= 1'b0;
+      product_valid <= 1'b0;
+      product_slot <= 2'd0;
+      product_last <= 1'b0;
       flux_valid <= 1'b0;
       flux_slot <= 2'd0;
       flux_last <= 1'b0;
@@ -49,9 +62,12 @@ module cdep_flux (
       stage_valid <= seg_valid;
       stage_slot <= seg_slot;
       stage_last <= seg_last;
-      flux_valid <= stage_valid;
-      flux_slot <= stage_slot;
-      flux_last <= stage_last;
+      product_valid <= stage_valid;
+      product_slot <= stage_slot;
+      product_last <= stage_last;
+      flux_valid <= product_valid;
+      flux_slot <= product_slot;
+      flux_last <= product_last;
     end
   end
 
@@ -86,17 +102,47 @@ module cdep_flux (
     stage_charge <= cfg_charge[16*seg_species +: 16];
   end
 
-  // Multiply charge by displacement
-  cdep_clock_gate u_output_gate (
+  // Multiply charge by the low and high six bits of the displacement
+  cdep_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clock)
+  );
+
+  generate
+    for (axis = 0; axis < 3; axis = axis + 1) begin : product_gen
+      wire [11:0] displacement = stage_displacement[12*axis +: 12];
+      wire signed [21:0] low = $signed(stage_charge) * $signed({1'b0, displacement[5:0]});
+      wire signed [21:0] high = $signed(stage_charge) * $signed(displacement[11:6]);
+
+      always @(posedge product_clock) begin
+        product_low[22*axis +: 22] <= low;
+        product_high[22*axis +: 22] <= high;
+      end
+    end
+  endgenerate
+
+  always @(posedge product_clock) begin
+    product_drop <= stage_drop;
+    product_own <= stage_own;
+    product_cell <= stage_cell;
+    product_weight <= stage_weight;
+  end
+
+  // Add the halves and keep the flux bits
+  cdep_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (product_valid),
     .test_enable (scan_en),
     .gclk        (output_clock)
   );
 
   generate
-    for (axis = 0; axis < 3; axis = axis + 1) begin : product_gen
-      wire signed [27:0] product = $signed(stage_charge) * $signed(stage_displacement[12*axis +: 12]);
+    for (axis = 0; axis < 3; axis = axis + 1) begin : flux_gen
+      wire [27:0] low = {{6{product_low[22*axis+21]}}, product_low[22*axis +: 22]};
+      wire [27:0] high = {product_high[22*axis +: 22], 6'd0};
+      wire [27:0] product = high + low;
 
       always @(posedge output_clock) begin
         flux_value[16*axis +: 16] <= product[26:11];
@@ -105,10 +151,10 @@ module cdep_flux (
   endgenerate
 
   always @(posedge output_clock) begin
-    flux_drop <= stage_drop;
-    flux_own <= stage_own;
-    flux_cell <= stage_cell;
-    flux_weight <= stage_weight;
+    flux_drop <= product_drop;
+    flux_own <= product_own;
+    flux_cell <= product_cell;
+    flux_weight <= product_weight;
   end
 
 endmodule
