@@ -9,8 +9,8 @@ module front_tb;
   parameter LANES = 4;
 
   localparam SLOTS = (8 + LANES - 1) / LANES;
-  localparam UPDATE_LATENCY = 10;
-  localparam RETIRE_LATENCY = SLOTS + 13;
+  localparam UPDATE_LATENCY = 11;
+  localparam RETIRE_LATENCY = SLOTS + 14;
   localparam MAX_PARTICLES = 4096;
   localparam RANDOM_PARTICLES = 600;
 
