@@ -15,11 +15,12 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top \
-	check-floorplan ci-flow early clean-tile clean-top FORCE
+	check-floorplan ci-flow timing-tile timing-top clean-tile clean-top FORCE
 all: place-top
 
 # Partition
-TILE_WORK := $(BUILD)/cdep_tile
+# A LANES override builds beside the main partition, so that the variants can be compared
+TILE_WORK := $(BUILD)/cdep_tile$(if $(strip $(LANES)),_lanes$(strip $(LANES)))
 TILE_RESULTS := $(TILE_WORK)/results/asap7/cdep_tile/base
 TILE_CONFIG := flow/cdep_tile/config.mk
 TILE_RTL = $(shell tclsh flow/files.tcl $(TILE_DESIGN) .)
@@ -97,18 +98,24 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 
 # Floorplan and scan targets on the placed databases
+CHECK_FLOORPLAN = CDEP_LEVEL=$(1) CDEP_DATABASE=$(2) CDEP_CONFIG=$(3) $(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan: $(TILE_RESULTS)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl -- cdep_tile $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG)
+	$(call CHECK_FLOORPLAN,cdep_tile,$(TILE_RESULTS)/3_place.odb,$(TILE_CONFIG))
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-		$(OPENROAD) scripts/check_floorplan.tcl -- cdep_top $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG); fi
+		$(call CHECK_FLOORPLAN,cdep_top,$(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG)); fi
 
-# Partition through global placement, stopping on unconstrained endpoints, unmatched names,
+# Partition through placement, stopping on unconstrained endpoints, unmatched names,
 # illegal macros and unconnected supplies
-ci-flow: $(TILE_WORK)/ci.stamp
-$(TILE_WORK)/ci.stamp: $(TILE_RESULTS)/3_place.odb scripts/check_flow.tcl
-	$(OPENROAD) scripts/check_flow.tcl -- $(TILE_RESULTS)/3_place.odb $(CURDIR)/constraints/cdep_tile.func.sdc
-	$(OPENROAD) scripts/check_floorplan.tcl -- cdep_tile $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG)
-	touch $@
+ci-flow: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+	$(call CHECK_FLOORPLAN,cdep_tile,$(TILE_RESULTS)/3_place.odb,$(TILE_CONFIG))
+
+# Placed timing at the slow corner
+timing-tile: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+timing-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 
 clean-tile:
 	rm -rf $(TILE_WORK)

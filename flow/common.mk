@@ -18,7 +18,7 @@ export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_HDL_FRONTEND = slang
 
 # Keep the register file and seam buffer models out of synthesis: the macros come from Liberty.
-export VERILOG_FILES := $(shell tclsh $(FLOW_DIR)/files.tcl $(DESIGN_JSON) $(ROOT_DIR))
+export VERILOG_FILES := $(shell tclsh $(FLOW_DIR)/files.tcl $(DESIGN_JSON) $(ROOT_DIR) $(HARDENED_MODULES))
 
 export VERILOG_TOP_PARAMS = $(if $(strip $(LANES)),LANES $(LANES),)
 

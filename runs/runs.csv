@@ -5,3 +5,7 @@ tile-place-1,51a81ea,cdep_tile,place,45868,-0.001,-0.001,-0.009,0.10,,10111,46.0
 tile-lanes-2,a689d64,cdep_tile,synth,49964,,,,,,9828,
 tile-lanes-3,a689d64,cdep_tile,synth,59362,,,,,,11028,
 tile-lanes-4,a689d64,cdep_tile,synth,48514,,,,,,9665,
+tile-synth-lanes2,51a81ea,cdep_tile,synth,50395,,,,,,9887,
+tile-synth-lanes3,51a81ea,cdep_tile,synth,59576,,,,,,11073,
+tile-synth-2,51a81ea,cdep_tile,synth,48945,,,,,,9723,
+tile-place-2,51a81ea,cdep_tile,place,46247,0.016,0.000,-0.011,0.10,,10176,46.0

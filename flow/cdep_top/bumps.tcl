@@ -11,9 +11,9 @@ set straps {VDD {} VSS {}}
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] ne "M9" || [$box isVia]} continue
-            dict lappend straps $name [list [expr {($box xMin + $box xMax) / 2.0 / $dbu}] \
-                [expr {$box yMin / double($dbu)}] [expr {$box yMax / double($dbu)}]]
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         }
     }
 }

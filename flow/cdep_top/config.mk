@@ -4,6 +4,7 @@ export DESIGN_NAME = cdep_top
 export DESIGN_NICKNAME = cdep_top
 LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 DESIGN_JSON ?= $(LEVEL_DIR)/../../design.json
+HARDENED_MODULES := cdep_tile
 
 include $(LEVEL_DIR)/../common.mk
 

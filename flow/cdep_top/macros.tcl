@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
+set track 0.048
 
 # Turn every partition's pin edge to the spine
 set places {
@@ -24,7 +25,8 @@ foreach inst [$block getInsts] {
     lassign [dict get $places $name] column row orientation
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    set x [expr {$column eq "west" ? 0 : $die_width - $width}]
+    set east [expr {ceil(($width + $::env(CDEP_CHANNEL) - 0.024) / $track) * $track + 0.024}]
+    set x [expr {$column eq "west" ? 0 : $east}]
     set y [expr {$row eq "south" ? 0 : $die_height - $height}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     incr found
