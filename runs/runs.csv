@@ -9,3 +9,4 @@ tile-synth-lanes2,51a81ea,cdep_tile,synth,50395,,,,,,9887,
 tile-synth-lanes3,51a81ea,cdep_tile,synth,59576,,,,,,11073,
 tile-synth-2,51a81ea,cdep_tile,synth,48945,,,,,,9723,
 tile-place-2,51a81ea,cdep_tile,place,46247,0.016,0.000,-0.011,0.10,,10176,46.0
+top-place-1,d29ce29,cdep_top,place,15883,-0.027,-0.345,0.039,0.10,,96856,84.2

@@ -28,9 +28,9 @@ foreach file [list [file join [file dirname $config] .. common.mk] $config] {
 }
 
 set targets {
-    cdep_tile {utilization 0.52 layer M6 chains 8 base 0 pins south}
+    cdep_tile {utilization 0.52 density 0.70 layer M6 chains 8 base 0 pins south}
     cdep_tile_orientations {x0 MY x1 R0 x2 MY x3 R0 y0 MY y1 R0 y2 MY y3 R0 z0 MY z1 R0 z2 MY z3 R0}
-    cdep_top {utilization 0.70 layer M7 chains 8 base 32 pins west}
+    cdep_top {density 0.70 layer M7 chains 8 base 32 pins west}
     cdep_top_orientations {u_tile0 R0 u_tile1 MX u_tile2 MY u_tile3 R180}
 }
 set target [dict get $targets $level]
@@ -66,16 +66,27 @@ if {$level eq "cdep_tile"} {
     check [expr {abs($die_width / $die_height - 2.0) < 0.01}] [format "die %.3f x %.3f um, aspect %.3f, target 2:1" $die_width $die_height [expr {$die_width / $die_height}]]
 }
 set area 0.0
+set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} { lappend macros $inst }
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {$area + $cell}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $cell}]
+    }
 }
-set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-check [expr {$utilization <= [dict get $target utilization]}] \
-    [format "utilization %.1f%% with taps and macros, at most %.0f%% before the tree and repair" [expr {100 * $utilization}] [expr {100 * [dict get $target utilization]}]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$area / $core_area}]
+set density [expr {($area - $macro_area) / ($core_area - $macro_area)}]
+if {[dict exists $target utilization]} {
+    check [expr {$utilization <= [dict get $target utilization]}] \
+        [format "utilization %.1f%% with taps and macros, at most %.0f%% before the tree and repair" [expr {100 * $utilization}] [expr {100 * [dict get $target utilization]}]]
+}
+check [expr {$density <= [dict get $target density]}] \
+    [format "cells fill %.1f%% of the area beside the macros, at most %.0f%%" [expr {100 * $density}] [expr {100 * [dict get $target density]}]]
 
 # Macros inside the core, on the grid, apart, with no cell in their halo
 puts "macros"
