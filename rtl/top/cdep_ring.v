@@ -22,6 +22,7 @@ module cdep_ring (
 );
 
   localparam [15:0] IDENTIFIER = 16'hCD01;
+  localparam [2:0]  COMMAND_APPLY = 3'd1;
 
   localparam [3:0] ADDRESS_ID          = 4'h0;
   localparam [3:0] ADDRESS_CHARGE0     = 4'h1;
@@ -62,18 +63,18 @@ module cdep_ring (
   // Frame tracking
   reg [1:0]  position;
   reg        discard;
-  reg        target;
-  reg        target_write;
-  reg        refused;
-  reg        address_listed;
-  reg [3:0]  address_index;
+  reg [15:0] header;
+  reg [15:0] address;
   reg [15:0] write_data;
 
-  wire [1:0] in_kind = ring_in_data[15:14];
-  wire [7:0] in_hops = ring_in_data[7:0];
-  wire       in_request = !in_kind[1];
-  wire       in_target = in_request && (in_hops == 8'd0);
-  wire       header_refused = (in_kind == 2'd0) && (blocked || command_open);
+  wire [1:0] kind = header[15:14];
+  wire [7:0] hops = header[7:0];
+  wire       frame_request = !kind[1];
+  wire       frame_target = frame_request && (hops == 8'd0);
+  wire       frame_write = frame_target && (kind == 2'd0);
+  wire       frame_read = frame_target && (kind == 2'd1);
+  wire       address_listed = (address[15:4] == 12'd0) && (address[3:0] <= ADDRESS_BIST_RESULT);
+  wire [3:0] address_index = address[3:0];
 
   // Status snapshot from the last acknowledge
   reg [15:0] dropped;
@@ -110,70 +111,74 @@ module cdep_ring (
     end
   end
 
-  // Pass flits on, one cycle later
+  // Collect a frame and check its length
   always @(posedge clk) begin
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data <= 16'd0;
       position <= 2'd0;
       discard <= 1'b1;
-      target <= 1'b0;
-      target_write <= 1'b0;
-      refused <= 1'b0;
-      address_listed <= 1'b0;
-      address_index <= 4'd0;
+      header <= 16'd0;
+      address <= 16'd0;
       write_data <= 16'd0;
     end else if (!ring_in_valid) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data <= 16'd0;
       position <= 2'd0;
       discard <= 1'b0;
     end else if (discard || (position == 2'd3)) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data <= 16'd0;
       discard <= 1'b1;
     end else begin
-      ring_out_valid <= 1'b1;
       position <= position + 2'd1;
       case (position)
-        2'd0: begin
-          target <= in_target;
-          target_write <= (in_kind == 2'd0);
-          refused <= header_refused;
-          if (in_target) begin
-            ring_out_data <= {1'b1, in_kind[0], header_refused, 13'd0};
-          end else if (in_request) begin
-            ring_out_data <= {ring_in_data[15:8], in_hops - 8'd1};
-          end else begin
-            ring_out_data <= ring_in_data;
-          end
-        end
-        2'd1: begin
-          address_listed <= (ring_in_data[15:4] == 12'd0) && (ring_in_data[3:0] <= ADDRESS_BIST_RESULT);
-          address_index <= ring_in_data[3:0];
-          ring_out_data <= ring_in_data;
-        end
-        default: begin
-          write_data <= ring_in_data;
-          if (target && !target_write) begin
-            ring_out_data <= read_value;
-          end else begin
-            ring_out_data <= ring_in_data;
-          end
-        end
+        2'd0:    header <= ring_in_data;
+        2'd1:    address <= ring_in_data;
+        default: write_data <= ring_in_data;
       endcase
     end
   end
 
-  // Act on a write frame of exactly three flits when its idle cycle arrives
-  wire frame_end = !ring_in_valid && !discard && (position == 2'd3) && target && target_write;
+  // A frame of exactly three flits ends in this idle cycle
+  wire frame_end = !ring_in_valid && !discard && (position == 2'd3);
+
   wire shadow_address = address_listed && (address_index >= ADDRESS_CHARGE0) && (address_index <= ADDRESS_TILE3);
   wire command_address = address_listed && (address_index == ADDRESS_COMMAND);
   wire command_known = (write_data >= 16'd1) && (write_data <= 16'd4);
-  wire shadow_write = frame_end && !refused && shadow_address;
-  wire shadow_refused = frame_end && refused && shadow_address;
-  wire command_write = frame_end && command_address;
-  wire command_accepted = command_write && !refused && command_known;
+  wire apply_open = command_open && (command == COMMAND_APPLY);
+  wire shadow_refused = blocked || apply_open;
+  wire command_refused = blocked || command_open || !command_known;
+  wire refused = (shadow_address && shadow_refused) || (command_address && command_refused);
+  wire shadow_write = frame_end && frame_write && shadow_address && !shadow_refused;
+  wire command_write = frame_end && frame_write && command_address;
+  wire command_accepted = command_write && !command_refused;
+
+  // Send the frame on in the cycle after its idle, as a response when it was for this node
+  reg [1:0] emit;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      emit <= 2'd0;
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 16'd0;
+    end else if (frame_end) begin
+      emit <= 2'd1;
+      ring_out_valid <= 1'b1;
+      if (frame_target) begin
+        ring_out_data <= {1'b1, kind[0], frame_write && refused, 13'd0};
+      end else if (frame_request) begin
+        ring_out_data <= {header[15:8], hops - 8'd1};
+      end else begin
+        ring_out_data <= header;
+      end
+    end else if (emit == 2'd1) begin
+      emit <= 2'd2;
+      ring_out_valid <= 1'b1;
+      ring_out_data <= address;
+    end else if (emit == 2'd2) begin
+      emit <= 2'd0;
+      ring_out_valid <= 1'b1;
+      ring_out_data <= frame_read ? read_value : write_data;
+    end else begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 16'd0;
+    end
+  end
 
   // Write the shadow registers
   always @(posedge clk) begin
@@ -198,7 +203,7 @@ module cdep_ring (
   always @(posedge clk) begin
     if (!rst_n) begin
       refused_count <= 16'd0;
-    end else if (shadow_refused && (refused_count != 16'hFFFF)) begin
+    end else if (frame_end && frame_write && shadow_address && shadow_refused && (refused_count != 16'hFFFF)) begin
       refused_count <= refused_count + 16'd1;
     end
   end

@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 build=build/tests/top_smoke
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
 plusargs=""
@@ -11,10 +12,10 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 
 echo "top_smoke: building"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --x-assign unique --x-initial unique --timescale 1ns/1ps \
   --top-module top_smoke_tb -Mdir "$build/obj" -o top_smoke_tb \
-  rtl/tile/*.v rtl/models/*.v tests/front/ICGx1_ASAP7_75t_R.v \
+  rtl/tile/*.v rtl/models/*.v "$kit" \
   rtl/top/*.v tests/top_smoke/top_smoke_tb.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$build/build.log"
