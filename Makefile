@@ -124,3 +124,5 @@ clean-top:
 	rm -rf $(TOP_WORK)
 
 FORCE:
+
+include verify.mk

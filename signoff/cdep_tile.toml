@@ -2,7 +2,7 @@ include = "signoff/cdep_tile.limits.toml"
 design = "designs/cdep_tile.json"
 
 [files]
-synth = "build/cdep_tile/results/asap7/cdep_tile/base/1_synth.v"
+synth = "build/cdep_tile/results/asap7/cdep_tile/base/1_2_yosys.v"
 odb = "build/cdep_tile/results/asap7/cdep_tile/base/6_final.odb"
 gds = "build/cdep_tile/results/asap7/cdep_tile/base/6_final.gds"
 
@@ -13,6 +13,23 @@ sdc = ["constraints/cdep_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cdep_tile.shift.sdc"]
+
+# Partition ports: registered at the pins, 60% of the period outside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeregfile_128x64"

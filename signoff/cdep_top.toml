@@ -2,7 +2,7 @@ include = "signoff/cdep_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/cdep_top/results/asap7/cdep_top/base/1_synth.v"
+synth = "build/cdep_top/results/asap7/cdep_top/base/1_2_yosys.v"
 odb = "build/cdep_top/results/asap7/cdep_top/base/6_final.odb"
 gds = "build/cdep_top/results/asap7/cdep_top/base/6_final.gds"
 
@@ -26,7 +26,7 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "cdep_tile"
 lef = "build/cdep_tile/views/cdep_tile.lef"
 gds = "build/cdep_tile/results/asap7/cdep_tile/base/6_final.gds"
-lib = { slow = "build/cdep_tile/views/cdep_tile_slow.lib", fast = "build/cdep_tile/views/cdep_tile_fast.lib", typical = "build/cdep_tile/views/cdep_tile_typical.lib" }
+lib = { slow = "build/cdep_tile/views/cdep_tile_slow.lib", fast = "build/cdep_tile/views/cdep_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

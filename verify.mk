@@ -1,0 +1,36 @@
+# Verification and continuous integration
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci
+
+# Reference model and unit tests
+model-test:
+	sh tests/model/run.sh
+
+unit-tests:
+	sh tests/bank_loop/run.sh
+	sh tests/front/run.sh
+	sh tests/tile/run.sh
+	sh tests/mbist/run.sh
+	sh tests/top_smoke/run.sh
+
+# Top-level testbench, every run
+bench:
+	sh tb/run.sh
+
+# Lock, design, bench and mutants at each level
+function-tile:
+	signoff run signoff/cdep_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tile_function
+
+function-top:
+	signoff run signoff/cdep_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+
+# Constraints and taps before routing
+early-tile: $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/cdep_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/ci_tile_early
+
+early-top: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/cdep_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
+
+ci: model-test function-tile function-top ci-flow early-tile early-top
