@@ -264,20 +264,18 @@ module cdep_drain (
     if (!rst_n) begin
       seam_enable <= 4'd0;
       seam_write <= 4'd0;
-      address0 <= 8'd0;
-      address1 <= 8'd0;
-      address2 <= 8'd0;
-      address3 <= 8'd0;
-      write_zero <= 1'b0;
     end else begin
       seam_enable <= buffer_read | buffer_write;
       seam_write <= buffer_write;
-      address0 <= buffer_write[0] ? write_address_y : read_address_y;
-      address1 <= buffer_write[1] ? write_address_z : read_address_z;
-      address2 <= buffer_write[2] ? write_address_z : read_address_z;
-      address3 <= buffer_write[3] ? write_address_y : read_address_y;
-      write_zero <= buffer_write[1] && (write_j == 3'd7);
     end
+  end
+
+  always @(posedge clk) begin
+    address0 <= buffer_write[0] ? write_address_y : read_address_y;
+    address1 <= buffer_write[1] ? write_address_z : read_address_z;
+    address2 <= buffer_write[2] ? write_address_z : read_address_z;
+    address3 <= buffer_write[3] ? write_address_y : read_address_y;
+    write_zero <= buffer_write[1] && (write_j == 3'd7);
   end
 
   // Tile 0 writes the line shared by all four tiles only into 0|1
@@ -294,13 +292,8 @@ module cdep_drain (
   reg [63:0] seam_b;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      seam_a <= 64'd0;
-      seam_b <= 64'd0;
-    end else begin
-      seam_a <= (stage2_valid && read_a) ? ((data_tile == 2'd3) ? seam_read_data[255:192] : seam_read_data[63:0]) : 64'd0;
-      seam_b <= (stage2_valid && read_b) ? ((data_tile == 2'd3) ? seam_read_data[191:128] : seam_read_data[127:64]) : 64'd0;
-    end
+    seam_a <= (stage2_valid && read_a) ? ((data_tile == 2'd3) ? seam_read_data[255:192] : seam_read_data[63:0]) : 64'd0;
+    seam_b <= (stage2_valid && read_b) ? ((data_tile == 2'd3) ? seam_read_data[191:128] : seam_read_data[127:64]) : 64'd0;
   end
 
   // Add 0|2 or 1|3 first and 0|1 or 2|3 second; each addition is checked for a

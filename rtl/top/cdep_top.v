@@ -77,22 +77,23 @@ module cdep_top (
     .rst_n_sync (ring_reset_n)
   );
 
-  // Register the core reset once for each region of the spine
+  // Carry the core reset along the spine, one register beside each region, so that
+  // synthesis cannot merge the copies into one flop with a net across the block
   reg       control_reset;
-  reg       drain_reset;
-  reg       bist_reset;
+  reg       middle_reset;
+  reg       east_reset;
   reg [3:0] tile_reset;
 
   always @(posedge core_clock) begin
     control_reset <= core_reset_n;
-    drain_reset <= core_reset_n;
-    bist_reset <= core_reset_n;
-    tile_reset <= {4{core_reset_n}};
+    middle_reset <= control_reset;
+    east_reset <= middle_reset;
+    tile_reset <= {4{middle_reset}};
   end
 
   wire       control_rst_n = control_reset | test_mode;
-  wire       drain_rst_n = drain_reset | test_mode;
-  wire       bist_rst_n = bist_reset | test_mode;
+  wire       drain_rst_n = middle_reset | test_mode;
+  wire       bist_rst_n = east_reset | test_mode;
   wire [3:0] tile_rst_n = tile_reset | {4{test_mode}};
 
   // Partition pins
@@ -453,9 +454,15 @@ module cdep_top (
           end
         end
 
-        // Let the new charges reach the partition pins
+        // A ring reset zeroes the shadow registers and drops the request, so a copy taken
+        // within the synchronizer delay before it may mix old and zero bits. Copy the
+        // settled zeros again once the request is seen low.
         STATE_APPLY: begin
           wait_count <= wait_count + 3'd1;
+          if (!request_sync) begin
+            cfg_charge <= shadow_charge;
+            tile_map <= shadow_tile_map;
+          end
           if (wait_count == 3'd3) begin
             state <= STATE_FINISH;
           end
