@@ -14,7 +14,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # DFFHQx4 has no scan twin, and the swap needs DFFHQN flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top \
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile abstract-tile \
+	synth-top floorplan-top place-top cts-top grt-top route-top final-top \
 	check-floorplan ci-flow timing-tile timing-top clean-tile clean-top FORCE
 all: place-top
 
@@ -49,18 +50,49 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_WORK)/floorplan.stamp $(TILE_RESULTS)/1_
 $(TILE_RESULTS)/3_place.odb: $(TILE_WORK)/place.stamp $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) do-place
 
+$(TILE_WORK)/cts.stamp: $(TILE_WORK)/place.stamp FORCE
+	@$(HASH) $@ $< "$(TILE_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl
+
+$(TILE_WORK)/grt.stamp: $(TILE_WORK)/cts.stamp FORCE
+	@$(HASH) $@ $< "$(TILE_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
+
+$(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp FORCE
+	@$(HASH) $@ $< "$(TILE_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
+
+$(TILE_WORK)/final.stamp: $(TILE_WORK)/route.stamp FORCE
+	@$(HASH) $@ $< $(TILE_CONFIG)@Finishing flow/common.mk@Finishing
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_WORK)/cts.stamp $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_WORK)/grt.stamp $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_WORK)/route.stamp $(TILE_RESULTS)/5_1_grt.odb
+	tclsh scripts/check_global_route.tcl $(TILE_RESULTS)/5_1_grt.judgement
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_WORK)/final.stamp $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+
 synth-tile: $(TILE_RESULTS)/1_synth.odb
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE_RESULTS)/3_place.odb
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+grt-tile: $(TILE_RESULTS)/5_1_grt.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE_RESULTS)/6_final.gds
 
-# Abstract of the placed partition for the top: LEF, and a timing view a corner, each in its own session
+# Views of the routed partition for the top: LEF, and a timing view a corner, each in its own session
 TILE_VIEWS := $(TILE_WORK)/views
-$(TILE_VIEWS)/cdep_tile.lef: $(TILE_RESULTS)/3_place.odb flow/cdep_tile/abstract.tcl
+$(TILE_VIEWS)/cdep_tile.lef: $(TILE_RESULTS)/6_final.gds flow/cdep_tile/abstract.tcl constraints/cdep_tile.func.sdc
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow fast; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cdep_tile/abstract.tcl CDEP_VIEW_CORNER=$$corner \
 			CDEP_VIEWS=$(CURDIR)/$(TILE_VIEWS) CDEP_SDC=$(CURDIR)/constraints/cdep_tile.func.sdc || exit 1; \
 	done
+views-tile: $(TILE_VIEWS)/cdep_tile.lef
 abstract-tile: $(TILE_VIEWS)/cdep_tile.lef
 
 # Top
@@ -93,9 +125,41 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.stamp $(TOP_RESULTS)/1_syn
 $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
 
+$(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
+	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl \
+		flow/cdep_top/clock_feed.tcl $(TILE_VIEWS)/cdep_tile.latency
+
+$(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
+	@$(HASH) $@ $< "$(TOP_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
+
+$(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
+	@$(HASH) $@ $< "$(TOP_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
+
+$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp FORCE
+	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/layer_rc.tcl \
+		$(TILE_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.stamp $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.stamp $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.stamp $(TOP_RESULTS)/5_1_grt.odb
+	tclsh scripts/check_global_route.tcl $(TOP_RESULTS)/5_1_grt.judgement
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.stamp $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
 synth-top: $(TOP_RESULTS)/1_synth.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed databases
 CHECK_FLOORPLAN = CDEP_LEVEL=$(1) CDEP_DATABASE=$(2) CDEP_CONFIG=$(3) $(OPENROAD) scripts/check_floorplan.tcl

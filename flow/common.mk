@@ -44,6 +44,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
-export SKIP_REPORT_METRICS = 0
+export SKIP_REPORT_METRICS = 1

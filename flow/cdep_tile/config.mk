@@ -34,6 +34,12 @@ export CDEP_CHAIN_BASE = 0
 export CDEP_ASYNC_INPUTS =
 export PLACE_DENSITY = 0.62
 
+# Clock tree
+export CDEP_MACRO_CLOCK_PINS = rclk wclk
+export CDEP_FED_MASTERS =
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_macros.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
