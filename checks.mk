@@ -1,0 +1,26 @@
+# Project checks beside sign-off
+
+CHECKS := $(BUILD)/checks
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+
+# Read the routed database of a level once it exists, else the placed one
+LATEST_DATABASE = $(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb)
+TILE_DB ?= $(call LATEST_DATABASE,$(TILE_RESULTS))
+TOP_DB ?= $(call LATEST_DATABASE,$(TOP_RESULTS))
+LEVEL ?= cdep_tile
+DB ?= $(if $(filter cdep_top,$(LEVEL)),$(TOP_DB),$(TILE_DB))
+
+# Keep each check's output, and fail one that stops without its own verdict
+RUN_CHECK = @mkdir -p $(CHECKS); ($(2)) 2>&1 | tee $(CHECKS)/$(1).log; \
+	verdict=$$(tail -n 1 $(CHECKS)/$(1).log); \
+	case "$$verdict" in \
+	"$(1) PASS") ;; \
+	"$(1) FAIL"*) exit 1 ;; \
+	*) echo "$(1) FAIL: stopped without a verdict, see $(CHECKS)/$(1).log"; exit 1 ;; \
+	esac
+
+.PHONY: checks scan-shift four-state flat-timing slvt-share utilization bank-assert
+checks: scan-shift four-state flat-timing slvt-share utilization bank-assert
+
+scan-shift:
+	$(call RUN_CHECK,scan-shift,sh scripts/scan_shift.sh $(LEVEL) $(DB) $(TILE_DB))
