@@ -24,3 +24,6 @@ checks: scan-shift four-state flat-timing slvt-share utilization bank-assert
 
 scan-shift:
 	$(call RUN_CHECK,scan-shift,sh scripts/scan_shift.sh $(LEVEL) $(DB) $(TILE_DB))
+
+four-state:
+	$(call RUN_CHECK,four-state,sh scripts/four_state.sh)
