@@ -27,3 +27,6 @@ scan-shift:
 
 four-state:
 	$(call RUN_CHECK,four-state,sh scripts/four_state.sh)
+
+flat-timing:
+	$(call RUN_CHECK,flat-timing,sh scripts/flat_timing.sh $(TOP_DB) $(TILE_DB))
