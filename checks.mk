@@ -30,3 +30,6 @@ four-state:
 
 flat-timing:
 	$(call RUN_CHECK,flat-timing,sh scripts/flat_timing.sh $(TOP_DB) $(TILE_DB))
+
+slvt-share:
+	$(call RUN_CHECK,slvt-share,CHECK_TILE_DB=$(TILE_DB) CHECK_TOP_DB=$(TOP_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
