@@ -33,3 +33,6 @@ flat-timing:
 
 slvt-share:
 	$(call RUN_CHECK,slvt-share,CHECK_TILE_DB=$(TILE_DB) CHECK_TOP_DB=$(TOP_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
+
+utilization:
+	$(call RUN_CHECK,utilization,CHECK_TILE_DB=$(TILE_DB) CHECK_TOP_DB=$(TOP_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
