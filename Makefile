@@ -14,10 +14,10 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # DFFHQx4 has no scan twin, and the swap needs DFFHQN flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile abstract-tile \
-	synth-top floorplan-top place-top cts-top grt-top route-top final-top \
-	check-floorplan ci-flow timing-tile timing-top clean-tile clean-top FORCE
-all: place-top
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile views-tile abstract-tile \
+	synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top \
+	check-floorplan ci-flow timing-tile timing-top final-timing-tile final-timing-top image-tile image-top clean-tile clean-top FORCE
+all: final-top
 
 # Partition
 # A LANES override builds beside the main partition, so that the variants can be compared
@@ -59,7 +59,10 @@ $(TILE_WORK)/grt.stamp: $(TILE_WORK)/cts.stamp FORCE
 $(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
-$(TILE_WORK)/final.stamp: $(TILE_WORK)/route.stamp FORCE
+$(TILE_WORK)/eco.stamp: $(TILE_WORK)/route.stamp FORCE
+	@$(HASH) $@ $< flow/eco.tcl
+
+$(TILE_WORK)/final.stamp: $(TILE_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Finishing flow/common.mk@Finishing
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_WORK)/cts.stamp $(TILE_RESULTS)/3_place.odb
@@ -68,9 +71,13 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_WORK)/cts.stamp $(TILE_RESULTS)/3_place.odb
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_WORK)/grt.stamp $(TILE_RESULTS)/4_cts.odb
 	$(TILE_ORFS) do-grt
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_WORK)/route.stamp $(TILE_RESULTS)/5_1_grt.odb
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_WORK)/route.stamp $(TILE_RESULTS)/5_1_grt.odb
 	tclsh scripts/check_global_route.tcl $(TILE_RESULTS)/5_1_grt.judgement
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair what routing left on the extracted wires, and write the routed database
+$(TILE_RESULTS)/5_route.odb: $(TILE_WORK)/eco.stamp $(TILE_RESULTS)/5_3_fillcell.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_WORK)/final.stamp $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
@@ -81,7 +88,8 @@ floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE_RESULTS)/3_place.odb
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 grt-tile: $(TILE_RESULTS)/5_1_grt.odb
-route-tile: $(TILE_RESULTS)/5_route.odb
+route-tile: $(TILE_RESULTS)/5_3_fillcell.odb
+eco-tile: $(TILE_RESULTS)/5_route.odb
 final-tile: $(TILE_RESULTS)/6_final.gds
 
 # Views of the routed partition for the top: LEF, and a timing view a corner, each in its own session
@@ -127,7 +135,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.o
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl \
-		flow/cdep_top/clock_feed.tcl $(TILE_VIEWS)/cdep_tile.latency
+		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl $(TILE_VIEWS)/cdep_tile.latency
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
@@ -135,7 +143,10 @@ $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
 $(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
-$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp FORCE
+$(TOP_WORK)/eco.stamp: $(TOP_WORK)/route.stamp FORCE
+	@$(HASH) $@ $< flow/eco.tcl
+
+$(TOP_WORK)/final.stamp: $(TOP_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/layer_rc.tcl \
 		$(TILE_RESULTS)/6_final.gds
 
@@ -145,9 +156,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.stamp $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.stamp $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.stamp $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_WORK)/route.stamp $(TOP_RESULTS)/5_1_grt.odb
 	tclsh scripts/check_global_route.tcl $(TOP_RESULTS)/5_1_grt.judgement
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair what routing left on the extracted wires, and write the routed database
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/eco.stamp $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.stamp $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
@@ -158,7 +173,8 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
-route-top: $(TOP_RESULTS)/5_route.odb
+route-top: $(TOP_RESULTS)/5_3_fillcell.odb
+eco-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed databases
@@ -180,6 +196,21 @@ timing-tile: $(TILE_RESULTS)/3_place.odb
 
 timing-top: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# Routed timing at both corners, with the port registers held to the mean clock arrival
+final-timing-tile: $(TILE_RESULTS)/6_final.gds
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_timing.tcl RUN_LOG_NAME_STEM=final_timing
+
+final-timing-top: $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_timing.tcl RUN_LOG_NAME_STEM=final_timing
+
+# Layout pictures for the records, from the final GDS of each level
+LAYOUT_IMAGE = klayout -zz -r scripts/layout_image.py -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+image-tile: $(TILE_RESULTS)/6_final.gds
+	$(LAYOUT_IMAGE) -rd layout_file=$< -rd image_file=runs/cdep_tile.png -rd width=800 -rd height=400
+
+image-top: $(TOP_RESULTS)/6_final.gds
+	$(LAYOUT_IMAGE) -rd layout_file=$< -rd image_file=runs/cdep_top.png -rd width=800 -rd height=485
 
 clean-tile:
 	rm -rf $(TILE_WORK)

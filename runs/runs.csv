@@ -10,3 +10,6 @@ tile-synth-lanes3,51a81ea,cdep_tile,synth,59576,,,,,,11073,
 tile-synth-2,51a81ea,cdep_tile,synth,48945,,,,,,9723,
 tile-place-2,51a81ea,cdep_tile,place,46247,0.016,0.000,-0.011,0.10,,10176,46.0
 top-place-1,d29ce29,cdep_top,place,15883,-0.027,-0.345,0.039,0.10,,96856,84.2
+tile-cts-1,b2c7335,cdep_tile,cts,54379,0.003,0.000,0.006,,,10905,49.0
+tile-grt-1,b2c7335,cdep_tile,grt,,0.001,0.000,0.010,0,,,
+top-cts-trial-3,b2c7335,cdep_top,cts,19721,-0.185,-0.204,0.010,,,97210,84.0

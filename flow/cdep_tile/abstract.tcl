@@ -9,22 +9,21 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Leave the clock port's driver out, since write_timing_model would add it to every arc
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set ports {}
-    foreach port [lindex $args end] {
-        if {[get_name $port] ni [lmap clock [all_clocks] {get_name [get_property $clock sources]}]} {
-            lappend ports $port
-        }
-    }
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+# Read the constraints without their driving cells, since write_timing_model would add the clock driver to every arc
+proc set_driving_cell {args} {}
+
+set ::clock_tree_built 1
 source $::env(CDEP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Record the insertion delay that the top must feed the clock pin ahead by
+set latency [mean_clock_arrival clk]
+puts "clk mean insertion delay at $corner: [format %.1f $latency] ps"
+set file [open $views/cdep_tile.latency [expr {$corner eq "slow" ? "w" : "a"}]]
+puts $file "$corner [format %.1f $latency]"
+close $file
 
 # Write the timing view of this corner, and the LEF once
 set_clock_latency -source 0 [all_clocks]

@@ -38,6 +38,25 @@ export CDEP_CHAIN_BASE = 32
 export CDEP_ASYNC_INPUTS = rst_n ring_rst_n
 export PLACE_DENSITY = 0.60
 
+# Clock tree
+export CDEP_MACRO_CLOCK_PINS = clk
+export CDEP_FED_MASTERS = cdep_tile
+export CDEP_FEED_TCL = $(LEVEL_DIR)/clock_feed.tcl
+export CDEP_TILE_LATENCY = $(CDEP_VIEWS)/cdep_tile.latency
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_macros.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Global route
+# Skip antenna repair, because the kit's LEF has no antenna rules and the checker still walks every wire for minutes
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finishing
+export ADDITIONAL_GDS = $(CDEP_VIEWS)/../results/asap7/cdep_tile/base/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,64 @@
+# Routed timing repair
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc report_slack {when} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $when $setup $hold \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    return [expr {$setup < 0 || $hold < 0}]
+}
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    }
+    return $places
+}
+
+# Repair only what routing left, and reroute only the nets of touched cells
+if {[report_slack routed]} {
+    report_checks -path_delay max -group_path_count 5 -format end -digits 1
+    report_checks -path_delay min -group_path_count 5 -format end -digits 1
+    set before [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup_margin 0 -hold_margin 5 -verbose
+    detailed_placement
+
+    # Destroy the wires of every net on a new, resized or moved cell
+    set touched {}
+    dict for {name place} [cell_places] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "rerouting [dict size $touched] nets"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    report_slack repaired
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
