@@ -323,7 +323,7 @@ module cdep_drain (
     if (!rst_n) begin
       seam_overflow <= 1'b0;
     end else begin
-      seam_overflow <= |wrap;
+      seam_overflow <= stage3_valid && (|wrap);
     end
   end
 
