@@ -36,3 +36,6 @@ slvt-share:
 
 utilization:
 	$(call RUN_CHECK,utilization,CHECK_TILE_DB=$(TILE_DB) CHECK_TOP_DB=$(TOP_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+
+bank-assert:
+	$(call RUN_CHECK,bank-assert,sh scripts/bank_assert.sh)
