@@ -1518,6 +1518,20 @@ module cdep_tb;
     end
     configure(default_charge, map);
     apply_config("default charges");
+
+    progress("limits: DROPPED saturates at 65535");
+    for (int n = 0; n < 32800; n++) begin
+      push_particle(0, make_record(63, 4096, 4096, 4096, 4196, 4096, 4096, 0));
+      push_particle(1, make_record(62, 4096, 4096, 4096, 4196, 4096, 4096, 0));
+    end
+    wait_streams_idle();
+    apply_config("after 65600 unmapped particles");
+    begin
+      logic [15:0] dropped;
+      ring_read(ADDRESS_DROPPED, dropped);
+      report(dropped == 16'hFFFF && bench_dropped == 65535, "DROPPED saturates at 65535", $sformatf("DROPPED %0d", dropped));
+    end
+    clear_grid("limits clear after saturation");
   endtask
 
   // resets
@@ -1746,9 +1760,11 @@ module cdep_tb;
     transfer_cycles = int'(cycle - data_cycle);
     progress($sformatf("resets: an apply is open for about %0d clk cycles after its data flit", transfer_cycles));
 
+    // Step one clk cycle through the handshake itself and four through the status polls behind it.
     aborted_count = 0;
-    step = 3;
+    step = 1;
     for (int offset = -8; offset <= transfer_cycles; offset += step) begin
+      if (offset >= 64) step = 4;
       start_traffic(2);
       @(posedge ring_clk);
       begin
@@ -2120,11 +2136,11 @@ module cdep_tb;
                                         (c == 0) ? "Jx" : (c == 1) ? "Jy" : "Jz", i, y, z, block_drained(c, i, y, z), expected);
       end
     end
-    report(errors[0] == 0, "R6 inner nodes drain to 4 units", $sformatf("%0d nodes", checked[0]));
-    report(errors[1] == 0, "R6 y faces 0|1 and 2|3: 2 units from each tile sum to 4", $sformatf("%0d nodes", checked[1]));
-    report(errors[2] == 0, "R6 z faces 0|2 and 1|3: 2 units from each tile sum to 4", $sformatf("%0d nodes", checked[2]));
-    report(errors[3] == 0, "R6 shared line: 1 unit from each of four tiles sums to 4", $sformatf("%0d nodes", checked[3]));
-    report(errors[4] == 0, "R6 outer faces of the block keep their own share", $sformatf("%0d nodes", checked[4]));
+    report(errors[0] == 0, "R6 inner nodes drain to 4 units", $sformatf("%0d of %0d nodes wrong", errors[0], checked[0]));
+    report(errors[1] == 0, "R6 y faces 0|1 and 2|3: 2 units from each tile sum to 4", $sformatf("%0d of %0d nodes wrong", errors[1], checked[1]));
+    report(errors[2] == 0, "R6 z faces 0|2 and 1|3: 2 units from each tile sum to 4", $sformatf("%0d of %0d nodes wrong", errors[2], checked[2]));
+    report(errors[3] == 0, "R6 shared line: 1 unit from each of four tiles sums to 4", $sformatf("%0d of %0d nodes wrong", errors[3], checked[3]));
+    report(errors[4] == 0, "R6 outer faces of the block keep their own share", $sformatf("%0d of %0d nodes wrong", errors[4], checked[4]));
 
     progress("drain_seams: R9 clear and BIST sent while the drain is stalled in each phase");
     arm_drain();
