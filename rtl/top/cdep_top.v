@@ -370,6 +370,7 @@ module cdep_top (
   reg [5:0]  bist_result;
   reg        clear_pulse;
 
+  wire quiesced = (state == STATE_QUIESCE) && (wait_count == 3'd4) && router_idle;
   wire all_tiles_finished = &(tile_finished | done_pulse);
   wire clear_finished = (state == STATE_CLEAR) && all_tiles_finished;
   wire bist_finished = (&(tile_finished | bist_done_pulse)) && (seam_finished || mbist_done);
@@ -384,8 +385,6 @@ module cdep_top (
       aborted <= 1'b0;
       clear_needed <= 1'b1;
       bist_result <= 6'd0;
-      cfg_charge <= 64'd0;
-      tile_map <= 28'd0;
       clear_pulse <= 1'b0;
       drain_start <= 1'b0;
       bist_start <= 1'b0;
@@ -423,14 +422,12 @@ module cdep_top (
         STATE_QUIESCE: begin
           if (wait_count != 3'd4) begin
             wait_count <= wait_count + 3'd1;
-          end else if (router_idle) begin
+          end else if (quiesced) begin
             wait_count <= 3'd0;
             tile_finished <= 4'd0;
             seam_finished <= 1'b0;
             case (command)
               COMMAND_APPLY: begin
-                cfg_charge <= shadow_charge;
-                tile_map <= shadow_tile_map;
                 state <= STATE_APPLY;
               end
               COMMAND_CLEAR: begin
@@ -454,15 +451,9 @@ module cdep_top (
           end
         end
 
-        // A ring reset zeroes the shadow registers and drops the request, so a copy taken
-        // within the synchronizer delay before it may mix old and zero bits. Copy the
-        // settled zeros again once the request is seen low.
+        // Let the new charges reach the partition pins
         STATE_APPLY: begin
           wait_count <= wait_count + 3'd1;
-          if (!request_sync) begin
-            cfg_charge <= shadow_charge;
-            tile_map <= shadow_tile_map;
-          end
           if (wait_count == 3'd3) begin
             state <= STATE_FINISH;
           end
@@ -504,18 +495,30 @@ module cdep_top (
           state <= STATE_ACKNOWLEDGE;
         end
 
-        STATE_ACKNOWLEDGE: begin
+        // Acknowledge; unused state codes leave the same way
+        default: begin
           if (!request_sync) begin
             acknowledge <= 1'b0;
             busy <= 1'b0;
             state <= STATE_IDLE;
           end
         end
-
-        default: begin
-          state <= STATE_IDLE;
-        end
       endcase
+    end
+  end
+
+  // Copy the shadow registers when an apply starts. A ring reset zeroes them and drops
+  // the request, so a copy taken within the synchronizer delay before it may mix old and
+  // zero bits; copy the settled zeros again once the request is seen low.
+  wire config_copy = (quiesced && (command == COMMAND_APPLY)) || ((state == STATE_APPLY) && !request_sync);
+
+  always @(posedge core_clock) begin
+    if (!control_rst_n) begin
+      cfg_charge <= 64'd0;
+      tile_map <= 28'd0;
+    end else if (config_copy) begin
+      cfg_charge <= shadow_charge;
+      tile_map <= shadow_tile_map;
     end
   end
 
@@ -541,10 +544,8 @@ module cdep_top (
       drop_total <= {2'd0, router_drop[0]} + {2'd0, router_drop[1]} + {2'd0, drop_pulse[0]} + {2'd0, drop_pulse[1]} + {2'd0, drop_pulse[2]} + {2'd0, drop_pulse[3]};
       if (clear_finished) begin
         dropped <= 16'd0;
-      end else if (dropped_sum[16]) begin
-        dropped <= 16'hFFFF;
       end else begin
-        dropped <= dropped_sum[15:0];
+        dropped <= dropped_sum[15:0] | {16{dropped_sum[16]}};
       end
     end
   end
