@@ -229,7 +229,8 @@ module cdep_drain (
     stage4_line <= stage3_line;
   end
 
-  // Buffers 0|1 and 2|3 face y and are indexed by k, 0|2 and 1|3 by j
+  // Address a buffer word as {component, k or j, h, word}: 48 lines of four words,
+  // indexed by k in 0|1 and 2|3 (faces normal to y) and by j in 0|2 and 1|3
   wire [3:0] buffer_read;
   assign buffer_read[0] = issue_valid && (line_tile == 2'd1) && (line_j == 3'd0);
   assign buffer_read[1] = issue_valid && (line_tile == 2'd2) && (line_k == 3'd0);
@@ -296,8 +297,8 @@ module cdep_drain (
     seam_b <= (stage2_valid && read_b) ? ((data_tile == 2'd3) ? seam_read_data[191:128] : seam_read_data[127:64]) : 64'd0;
   end
 
-  // Add 0|2 or 1|3 first and 0|1 or 2|3 second; each addition is checked for a
-  // signed wrap, the total is formed in one three-input sum
+  // Add 0|2 or 1|3 first and then 0|1 or 2|3, checking each addition for a signed
+  // wrap as the model does. The total itself comes from one three-input sum.
   wire [255:0] work;
   wire [63:0]  own_word = (stage3_word == 2'd0) ? line[63:0] : work[64*stage3_word +: 64];
   wire [63:0]  sum;
@@ -331,8 +332,8 @@ module cdep_drain (
     sum_word <= sum;
   end
 
-  // Keep the line in place while its words are summed; words 1 to 3 move out of the
-  // capture register before the next line can arrive
+  // Sum the words of a seam line in place. Words 1 to 3 move out of the capture
+  // register when word 0 is added, because the next seam line arrives one cycle later.
   wire [3:0] work_enable;
   assign work_enable[0] = stage3_valid && (stage3_word == 2'd0);
   assign work_enable[1] = stage3_valid && (stage3_word <= 2'd1);
@@ -379,7 +380,6 @@ module cdep_drain (
   reg  [1:0] fifo_read_pointer;
   reg  [2:0] fifo_count;
   wire [256:0] fifo_head;
-  wire         fifo_pop;
   wire         port_load;
   wire         port_take = cur_valid && cur_ready;
   wire         port_clock;
@@ -410,7 +410,6 @@ module cdep_drain (
 
   assign fifo_head = fifo_entries[257*fifo_read_pointer +: 257];
   assign port_load = (fifo_count != 3'd0) && (!cur_valid || cur_ready);
-  assign fifo_pop = port_load;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -421,10 +420,10 @@ module cdep_drain (
       if (push) begin
         fifo_write_pointer <= fifo_write_pointer + 2'd1;
       end
-      if (fifo_pop) begin
+      if (port_load) begin
         fifo_read_pointer <= fifo_read_pointer + 2'd1;
       end
-      fifo_count <= fifo_count + {2'd0, push} - {2'd0, fifo_pop};
+      fifo_count <= fifo_count + {2'd0, push} - {2'd0, port_load};
     end
   end
 
