@@ -1081,7 +1081,7 @@ module cdep_tb;
     end
   endfunction
 
-  // workload: sustained conflict-free deposition
+  // sustained conflict-free workload
   task automatic test_workload();
     int slots;
     int sorted_errors;
@@ -1127,7 +1127,7 @@ module cdep_tb;
     clear_grid("workload clear");
   endtask
 
-  // hazards: back-to-back updates on one node and on both halves of one word
+  // back-to-back updates on one node and one word
   task automatic hazard_pair(input string name, input int p, input logic [127:0] first, input logic [127:0] second,
                              input int spacing, ref logic [127:0] records [$], ref int owners [$],
                              ref string names [$]);
@@ -1229,7 +1229,7 @@ module cdep_tb;
     cur_ready_mode = 0;
   endtask
 
-  // faces: moves across every face, delivered once to each tile they touch
+  // moves across every face
   longint face_flux [3];
   int     face_moves;
   int     face_deliveries;
@@ -1315,7 +1315,7 @@ module cdep_tb;
     return clamp(value + random_range(-step, step), low, high);
   endfunction
 
-  // limits: drop rules, headroom, W = 0 and seam overflow
+  // drop rules, headroom, W = 0 and seam overflow
   task automatic drop_group(input string name, input logic [127:0] records [$], input int expected_drops);
     int earlier;
     int own_drops;
@@ -2047,7 +2047,7 @@ module cdep_tb;
     wait_streams_idle();
         // Keep this loop rolled, as its body expands every call inline.
     /*verilator unroll_disable*/
-    for (int n = 0; n < 40; n++) push_particle(n % 2, random_move(n % 4, random_range(0, 14), 3, 3, 600, 3));
+    for (int n = 0; n < 40; n++) push_particle(n % 2, random_move(n % 4, random_range(0, 14), 3, 3, 600, n % 4));
     wait_streams_idle();
     arm_drain();
     run_command(DRAIN, "R8 apply copies the values from before the refused writes");
