@@ -229,8 +229,8 @@ module cdep_drain (
     stage4_line <= stage3_line;
   end
 
-  // Address a buffer word as {component, k or j, h, word}: 48 lines of four words,
-  // indexed by k in 0|1 and 2|3 (faces normal to y) and by j in 0|2 and 1|3
+  // Address a buffer word as {component, k or j, h, word}, which gives 48 lines of four
+  // words. Buffers 0|1 and 2|3 (faces normal to y) take k, and 0|2 and 1|3 take j.
   wire [3:0] buffer_read;
   assign buffer_read[0] = issue_valid && (line_tile == 2'd1) && (line_j == 3'd0);
   assign buffer_read[1] = issue_valid && (line_tile == 2'd2) && (line_k == 3'd0);

@@ -10,7 +10,7 @@ module cdep_reset_sync (
   reg first_stage;
   reg second_stage;
 
-  // Sample the port reset twice; both edges are then synchronous
+  // Sample the port reset twice, so that both of its edges become synchronous
   always @(posedge clk) begin
     first_stage <= rst_n;
     second_stage <= first_stage;

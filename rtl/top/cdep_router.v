@@ -59,7 +59,7 @@ module cdep_router (
       reg  [ENTRY_BITS-1:0] entry1;
       wire [ENTRY_BITS-1:0] head;
 
-      // Look up the tile map; the lower partition wins a tie
+      // Look up the tile map, where the lower partition wins a tie
       assign match[0] = tile_map[6] && (tile_map[5:0] == in_tile);
       assign match[1] = tile_map[13] && (tile_map[12:7] == in_tile);
       assign match[2] = tile_map[20] && (tile_map[19:14] == in_tile);

@@ -495,7 +495,7 @@ module cdep_top (
           state <= STATE_ACKNOWLEDGE;
         end
 
-        // Acknowledge; unused state codes leave the same way
+        // Hold the acknowledge until the request falls, also from unused state codes
         default: begin
           if (!request_sync) begin
             acknowledge <= 1'b0;
@@ -509,7 +509,7 @@ module cdep_top (
 
   // Copy the shadow registers when an apply starts. A ring reset zeroes them and drops
   // the request, so a copy taken within the synchronizer delay before it may mix old and
-  // zero bits; copy the settled zeros again once the request is seen low.
+  // zero bits. The settled zeros are copied again once the request is seen low.
   wire config_copy = (quiesced && (command == COMMAND_APPLY)) || ((state == STATE_APPLY) && !request_sync);
 
   always @(posedge core_clock) begin
