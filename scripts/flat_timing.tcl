@@ -22,14 +22,14 @@ foreach instance $partitions {
     read_spef -path $instance $::env(CHECK_TILE_SPEF)
 }
 
-# Constrain the mode; the port budgets count from propagated clocks once the tree is built
+# Constrain the mode. Once the trees are built, clocks are propagated and the port budgets count from them.
 if {$::env(CHECK_TREE)} {
     set ::clock_tree_built 1
 }
 source $::env(CHECK_SDC)
 report_parasitic_annotation -report_unannotated
 
-# Slack of the whole design
+# Report the slack of the whole design
 set scale [expr {1e-9 / [sta::unit_scale time]}]
 proc ns {value} {
     return [format %.3f [expr {$value / $::scale}]]
@@ -40,7 +40,7 @@ set hold_wns [ns [worst_slack -min]]
 set hold_tns [ns [total_negative_slack -min]]
 puts "flat: RESULT $mode $corner setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns"
 
-# Worst paths into and out of the partitions
+# Report the worst paths into and out of the partitions
 set inputs [get_pins -of_objects [get_cells $partitions] -filter "direction == input"]
 set outputs [get_pins -of_objects [get_cells $partitions] -filter "direction == output"]
 foreach {direction pins} [list into $inputs out_of $outputs] {

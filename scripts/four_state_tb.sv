@@ -23,7 +23,7 @@ module four_state_tb;
   wire [15:0]  ring_out_data;
   wire [39:0]  scan_out;
 
-  // Clocks at their periods, the ring clock off the core grid
+  // Run the clocks at their periods, the ring clock off the core grid
   initial begin
     forever begin
       #0.472 clk = 1'b1;
@@ -36,7 +36,7 @@ module four_state_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
-  // Top with every other input at 0
+  // Hold every other input of the top at 0
   cdep_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -63,7 +63,7 @@ module four_state_tb;
     .ring_out_data  (ring_out_data)
   );
 
-  // Control outputs by name, core domain then ring domain
+  // Name the control outputs, core domain then ring domain
   wire [43:0] core_control = {ptcl0_ready, ptcl1_ready, cur_valid, cur_last, scan_out};
   wire        ring_control = ring_out_valid;
   string      core_names [44];

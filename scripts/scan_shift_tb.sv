@@ -24,7 +24,7 @@ module scan_shift_tb;
   int   compared [CHAINS];
   int   cycles;
 
-  // Level under test, every other input held at 0
+  // Hold every other input of the level at 0
 `ifdef TOP
   cdep_top dut (
     .clk            (1'b0),

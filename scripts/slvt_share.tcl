@@ -44,7 +44,7 @@ foreach level {cdep_tile cdep_top} variable {CHECK_TILE_DB CHECK_TOP_DB} {
     if {[share $slvt $cells] > $limit} { lappend failures [format "%s %.1f%%" $level [share $slvt $cells]] }
 }
 
-# Whole block: the top's own cells and four partitions
+# Add up the block, the top's own cells and four partitions
 lassign [dict get $counts cdep_tile] tile_cells tile_slvt
 lassign [dict get $counts cdep_top] top_cells top_slvt
 set cells [expr {$top_cells + $partitions * $tile_cells}]
