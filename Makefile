@@ -221,3 +221,4 @@ clean-top:
 FORCE:
 
 include verify.mk
+include checks.mk
