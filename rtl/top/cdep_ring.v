@@ -162,9 +162,9 @@ module cdep_ring (
       if (frame_target) begin
         ring_out_data <= {1'b1, kind[0], frame_write && refused, 13'd0};
       end else if (frame_request) begin
-        ring_out_data <= {header[15:13], 5'd0, hops - 8'd1};
+        ring_out_data <= {header[15:8], hops - 8'd1};
       end else begin
-        ring_out_data <= {header[15:13], 5'd0, hops};
+        ring_out_data <= header;
       end
     end else if (emit == 2'd1) begin
       emit <= 2'd2;

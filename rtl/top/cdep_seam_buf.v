@@ -3,6 +3,7 @@
 module cdep_seam_buf (
   input  wire        clk,
   input  wire        bist_active,
+  input  wire        bist_read,
   input  wire        bist_write,
   input  wire [7:0]  bist_address,
   input  wire [63:0] bist_write_data,
@@ -18,8 +19,8 @@ module cdep_seam_buf (
   wire [7:0]  ram_address;
   wire [63:0] ram_write_data;
 
-  // Give the macro to the BIST while it runs. The few idle cycles at its end only read.
-  assign ram_enable = bist_active | enable;
+  // Give the macro to the BIST while it runs
+  assign ram_enable = bist_active ? (bist_read | bist_write) : enable;
   assign ram_write = bist_active ? bist_write : write;
   assign ram_address = bist_active ? bist_address : address;
   assign ram_write_data = bist_active ? bist_write_data : write_data;

@@ -278,6 +278,7 @@ module cdep_top (
   wire       mbist_done;
   wire       mbist_fail;
   wire       mbist_active;
+  wire       mbist_read;
   wire       mbist_write;
   wire [7:0] mbist_address;
   wire [63:0] mbist_write_data;
@@ -293,7 +294,7 @@ module cdep_top (
     .done      (mbist_done),
     .fail      (mbist_fail),
     .active    (mbist_active),
-    .mem_read  (),
+    .mem_read  (mbist_read),
     .mem_write (mbist_write),
     .mem_addr  (mbist_address),
     .mem_wdata (mbist_write_data),
@@ -304,6 +305,7 @@ module cdep_top (
   cdep_seam_buf u_seam0 (
     .clk             (seam_clock),
     .bist_active     (mbist_active),
+    .bist_read       (mbist_read),
     .bist_write      (mbist_write),
     .bist_address    (mbist_address),
     .bist_write_data (mbist_write_data),
@@ -317,6 +319,7 @@ module cdep_top (
   cdep_seam_buf u_seam1 (
     .clk             (seam_clock),
     .bist_active     (mbist_active),
+    .bist_read       (mbist_read),
     .bist_write      (mbist_write),
     .bist_address    (mbist_address),
     .bist_write_data (mbist_write_data),
@@ -330,6 +333,7 @@ module cdep_top (
   cdep_seam_buf u_seam2 (
     .clk             (seam_clock),
     .bist_active     (mbist_active),
+    .bist_read       (mbist_read),
     .bist_write      (mbist_write),
     .bist_address    (mbist_address),
     .bist_write_data (mbist_write_data),
@@ -343,6 +347,7 @@ module cdep_top (
   cdep_seam_buf u_seam3 (
     .clk             (seam_clock),
     .bist_active     (mbist_active),
+    .bist_read       (mbist_read),
     .bist_write      (mbist_write),
     .bist_address    (mbist_address),
     .bist_write_data (mbist_write_data),
