@@ -1867,6 +1867,7 @@ module cdep_tb;
 
   // ring
   int refused_codes [4] = '{0, 5, 7, 16'hFFFF};
+  logic [15:0] passing_headers [6] = '{16'h8001, 16'h80FF, 16'hA07F, 16'hC080, 16'hE0AA, 16'hC000};
 
   task automatic test_ring();
     logic [15:0] value, status;
@@ -1936,6 +1937,18 @@ module cdep_tb;
     ring_send(16'hE000, ADDRESS_ID, 16'h3333);
     ring_wait_frame(flits, got);
     report(got && flits[15:0] == 16'hE000 && flits[47:32] == 16'h3333, "read response with refused bit passes unchanged");
+    foreach (passing_headers[n]) begin
+      ring_send(passing_headers[n], ADDRESS_STATUS, 16'h0F0F);
+      ring_wait_frame(flits, got);
+      report(got && flits[15:0] == passing_headers[n] && flits[31:16] == ADDRESS_STATUS && flits[47:32] == 16'h0F0F,
+             $sformatf("response with header 0x%04h passes unchanged", passing_headers[n]),
+             $sformatf("%04h %04h %04h", flits[15:0], flits[31:16], flits[47:32]));
+    end
+
+    // Bits 12:8 of a header are defined as zero, so a node may pass them either way.
+    ring_send(16'h8405, ADDRESS_STATUS, 16'h0F0F);
+    ring_wait_frame(flits, got);
+    progress($sformatf("ring: a response with reserved header bit 10 set leaves as 0x%04h", flits[15:0]));
     ring_read(ADDRESS_CHARGE, value);
     report(value == shadow_charge[0], "passing frames leave the registers alone");
 
@@ -2200,6 +2213,26 @@ module cdep_tb;
       run_command(DRAIN, $sformatf("traffic after BIST %0d", round + 1));
       clear_grid("bist clear");
     end
+    bist_reset();
+  endtask
+
+  // Reset the core halfway through a BIST, which must leave nothing of the test behind.
+  task automatic bist_reset();
+    bit refused;
+    logic [15:0] status;
+    progress("bist: core reset in the middle of a BIST");
+    command_write(BIST, refused);
+    report(!refused, "BIST before a core reset accepted");
+    repeat (600) @(posedge clk);
+    core_reset(16);
+    wait_not_busy("BIST cut by a core reset", status);
+    report(status[2] == 1'b1, "core reset during a BIST: STATUS.ABORTED", $sformatf("STATUS 0x%04h", status));
+    repeat (3000) @(posedge clk);
+    restore("after a BIST cut by a core reset", 0);
+    start_traffic(300);
+    wait_streams_idle();
+    run_command(DRAIN, "traffic after a BIST cut by a core reset");
+    clear_grid("bist clear after reset");
   endtask
 
   // conflict cases
