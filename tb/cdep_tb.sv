@@ -2227,7 +2227,6 @@ module cdep_tb;
     core_reset(16);
     wait_not_busy("BIST cut by a core reset", status);
     report(status[2] == 1'b1, "core reset during a BIST: STATUS.ABORTED", $sformatf("STATUS 0x%04h", status));
-    repeat (3000) @(posedge clk);
     restore("after a BIST cut by a core reset", 0);
     start_traffic(300);
     wait_streams_idle();
