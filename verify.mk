@@ -19,12 +19,12 @@ unit-tests:
 bench:
 	sh tb/run.sh
 
-# Lock, design, bench and mutants at each level
+# Lock, design, bench, coverage and mutants at each level
 function-tile:
-	signoff run signoff/cdep_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tile_function
+	signoff run signoff/cdep_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile_function
 
 function-top:
-	signoff run signoff/cdep_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/cdep_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 
 # Constraints and taps before routing
 early-tile: $(TILE_RESULTS)/3_place.odb
