@@ -235,7 +235,6 @@ module cdep_tb;
 
   // particle streams
   typedef struct packed {
-    logic         bubble;
     logic [63:0]  not_before;
     logic [127:0] record;
   } item_t;
@@ -322,7 +321,7 @@ module cdep_tb;
         if (stream_items[s].size() > 0 && cycle >= longint'(stream_items[s][0].not_before)) begin
           item_t item;
           item = stream_items[s].pop_front();
-          next_valid[s] = !item.bubble;
+          next_valid[s] = 1'b1;
           next_data[s] = item.record;
         end else begin
           next_valid[s] = 1'b0;
@@ -342,18 +341,9 @@ module cdep_tb;
 
   function automatic void push_particle(input int s, input logic [127:0] record, input longint not_before = 0);
     item_t item;
-    item.bubble = 1'b0;
     item.not_before = not_before;
     item.record = record;
     stream_items[s].push_back(item);
-  endfunction
-
-  function automatic void push_bubbles(input int s, input int count);
-    item_t item;
-    item.bubble = 1'b1;
-    item.not_before = 0;
-    item.record = '0;
-    for (int n = 0; n < count; n++) stream_items[s].push_back(item);
   endfunction
 
   // Withdrawing a record that was never taken is legal, as the streams have no hold rule for the sender.
@@ -384,7 +374,6 @@ module cdep_tb;
   int     beat_index = 0;
   int     beat_mismatches = 0;
   bit     last_seen = 1'b0;
-  int     stray_beats = 0;
   bit     expected_seam = 1'b0;
   logic [255:0] expected_beats [$];
   logic         previous_valid = 1'b0;
@@ -444,7 +433,6 @@ module cdep_tb;
   function automatic void take_beat(input logic [255:0] data, input logic last);
     int p, c, j, k, h;
     if (!drain_armed || last_seen) begin
-      stray_beats++;
       fail("beat on cur_* outside a drain");
       return;
     end
@@ -2374,7 +2362,7 @@ module cdep_tb;
   endtask
 
   task automatic test_commands();
-    longint earlier, mark;
+    longint earlier;
     bit refused;
     logic [15:0] status;
     offset_sweep(APPLY, "apply");
@@ -2401,7 +2389,6 @@ module cdep_tb;
 
     progress("commands: valids held high through a BIST");
     repeat (300) @(posedge clk);
-    mark = cycle;
     command_write(BIST, refused);
     fork
       begin
