@@ -52,7 +52,9 @@
       "+test=drain_seams",
       "+test=bist",
       "+test=conflict",
-      "+test=commands"
+      "+test=commands",
+      "+test=hazards +seed=2",
+      "+test=conflict +seed=3"
     ],
     "instance": "dut.u_tile0"
   },
