@@ -119,11 +119,15 @@ Bit   Name                Meaning
 6     ``BLOCKED``         after a ring reset, commands and shadow writes are refused until the core is idle
 ====  ==================  ==================================================================
 
-Bits 3 to 5 and ``DROPPED`` are taken from the core with each command's
-acknowledge, so you read them after the command has ended. ``OVERFLOW``,
-``SEAM_OVERFLOW`` and ``DROPPED`` are cleared by the clear command.
+Bits 3 to 5, ``DROPPED`` and ``BIST_RESULT`` are taken from the core with
+each command's acknowledge, so you read them after the command has ended.
+``OVERFLOW``, ``SEAM_OVERFLOW`` and ``DROPPED`` are cleared by the clear
+command and by a core reset. A ring reset zeroes the ring's copies of them,
+the shadow registers and ``REFUSED``.
 
-A ring write is answered with bit 13 of the header set when it is refused:
+The response to a request carries the request's address flit. Its data flit
+holds the written value or the value read. A ring write is answered with
+bit 13 of the header set when it is refused:
 a shadow write while an apply is open or while ``BLOCKED``, and a command
 while another is open, while ``BLOCKED``, or with an unknown code.
 

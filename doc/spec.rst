@@ -340,8 +340,9 @@ sum into 1|3. Tile 2 adds 0|2 (zero there) and writes the sum into 2|3.
 Tile 3 adds both 1|3 and 2|3 and sends the result. With every tile holding
 one on every node, a face line sums to 2 and the shared line to 4.
 
-Every seam addition is checked for signed overflow. A wrap sets the sticky
-seam overflow flag, reported in ``STATUS.SEAM_OVERFLOW``; the sum is sent
+A tile's sum is formed as its own value plus the buffer across z (0|2 or
+1|3), then plus the buffer across y (0|1 or 2|3). Each of the two additions
+is checked for signed overflow. A wrap sets the sticky seam overflow flag, reported in ``STATUS.SEAM_OVERFLOW``; the sum is sent
 wrapped. A buffer word is read or written once per cycle, so a line that
 touches a seam buffer takes four cycles and other lines one.
 
@@ -353,30 +354,33 @@ Register ring
 ~~~~~~~~~~~~~
 
 The ring is a daisy chain of 16-bit flits with a valid bit, in the
-``ring_clk`` domain. Each node passes every flit on one cycle later. A frame
-is three flits (header, address, data) followed by at least one idle cycle.
+``ring_clk`` domain. A frame is three flits (header, address, data) followed
+by at least one idle cycle.
 
 =========  ======================================================
 Bits       Header field
 =========  ======================================================
 15:14      kind: 0 write request, 1 read request, 2 write response, 3 read response
 13         refused: set by the target when it refuses the access
-12:8       zero
+12:8       zero when the host sends the frame; passed on unchanged
 7:0        hops: nodes still to be passed before the target
 =========  ======================================================
 
-A node that receives a request with hops above zero passes it on with hops
-decremented. A request with hops equal to zero is for this node. The node
-performs it and passes the frame on as a response: a write becomes a write
-response, and a read becomes a read response with the register's value in
-the data flit. Responses pass every node unchanged and return to the host.
+A node collects each frame and, in the three cycles after the idle cycle
+that ends it, passes it on. A request with hops above zero is passed on
+with hops decremented. A request with hops equal to zero is for this node.
+The node performs it and passes on a response in its place: a write becomes
+a write response and a read a read response, with hops and bits 12:8 zero,
+the address flit unchanged, and in the data flit the written value or the
+register's value. Responses pass every node unchanged and return to the
+host. A node therefore delays a frame by four ring cycles.
 
-A node acts only on a frame of exactly three flits. Flits after the third,
-up to the next idle cycle, are discarded. A node in reset drives
-``ring_out_valid`` low. A node leaving reset, or meeting a frame longer than
-three flits, discards flits until the next idle cycle, so a cut frame is
-never realigned and never taken for a header. A frame that starts in the
-first cycle after ``ring_rst_n`` is released is therefore discarded.
+A node acts only on a frame of exactly three flits. A frame of any other
+length is discarded whole, with no response. A node in reset drives
+``ring_out_valid`` low. A node leaving reset discards flits until the next
+idle cycle, so a cut frame is never realigned and never taken for a header.
+A frame that starts in the first cycle after ``ring_rst_n`` is released is
+therefore discarded.
 
 Ring writes go into shadow registers at ring speed. The apply command copies
 all of them into the core domain through one request and acknowledge
