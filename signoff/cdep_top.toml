@@ -26,7 +26,7 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "cdep_tile"
 lef = "build/cdep_tile/views/cdep_tile.lef"
 gds = "build/cdep_tile/results/asap7/cdep_tile/base/6_final.gds"
-lib = { slow = "build/cdep_tile/views/cdep_tile_slow.lib", fast = "build/cdep_tile/views/cdep_tile_fast.lib" }
+lib = { slow = "build/cdep_tile/views/cdep_tile_slow.lib", fast = "build/cdep_tile/views/cdep_tile_fast.lib", typical = "build/cdep_tile/views/cdep_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
