@@ -93,12 +93,14 @@ eco-tile: $(TILE_RESULTS)/5_route.odb
 final-tile: $(TILE_RESULTS)/6_final.gds
 
 # Views of the routed partition for the top: LEF, and a timing view a corner, each in its own session
+# CI takes them from the placed partition (TILE_VIEW_STAGE=3_place), only to check the top's constraints
 TILE_VIEWS := $(TILE_WORK)/views
-$(TILE_VIEWS)/cdep_tile.lef: $(TILE_RESULTS)/6_final.gds flow/cdep_tile/abstract.tcl constraints/cdep_tile.func.sdc
+TILE_VIEW_STAGE ?= 5_route
+$(TILE_VIEWS)/cdep_tile.lef: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb flow/cdep_tile/abstract.tcl constraints/cdep_tile.func.sdc
 	mkdir -p $(TILE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cdep_tile/abstract.tcl CDEP_VIEW_CORNER=$$corner \
-			CDEP_VIEWS=$(CURDIR)/$(TILE_VIEWS) CDEP_SDC=$(CURDIR)/constraints/cdep_tile.func.sdc || exit 1; \
+			CDEP_VIEW_STAGE=$(TILE_VIEW_STAGE) CDEP_VIEWS=$(CURDIR)/$(TILE_VIEWS) CDEP_SDC=$(CURDIR)/constraints/cdep_tile.func.sdc || exit 1; \
 	done
 views-tile: $(TILE_VIEWS)/cdep_tile.lef
 abstract-tile: $(TILE_VIEWS)/cdep_tile.lef

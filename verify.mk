@@ -31,6 +31,8 @@ early-tile: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/cdep_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/ci_tile_early
 
 early-top: $(TOP_RESULTS)/1_synth.odb
-	signoff run signoff/cdep_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
+	signoff run signoff/cdep_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci: model-test function-tile function-top ci-flow early-tile early-top
+# Check the top's constraints against views of the placed partition, so CI needs no routing
+ci: model-test function-tile function-top ci-flow early-tile
+	$(MAKE) --no-print-directory TILE_VIEW_STAGE=3_place early-top

@@ -9,8 +9,19 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set stage $::env(CDEP_VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Extract the routed wires, or estimate them on a placed partition for early checks
+if {$stage eq "3_place"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $views/cdep_tile_$corner.spef
+    read_spef $views/cdep_tile_$corner.spef
+}
 
 # Read the constraints without their driving cells, since write_timing_model would add the clock driver to every arc
 proc set_driving_cell {args} {}
