@@ -460,4 +460,8 @@ module cdep_drain (
     end
   end
 
+  // The spacing of requests relies on the partitions' fixed drain latency
+  assert property (@(posedge clk) disable iff (!rst_n) !(line_valid && word_busy));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_seam && push_line));
+
 endmodule
