@@ -26,7 +26,7 @@ module cdep_drain (
   localparam [2:0] LINE_CREDITS = FIFO_DEPTH + 1;
   localparam [8:0] FINAL_LINE = 9'd383;
 
-  // Lines each tile sends: the highest tile holding a shared face sends it
+  // Send a shared line only from the highest tile that holds it
   function line_sent;
     input [1:0] tile;
     input [2:0] k;
