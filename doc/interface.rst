@@ -151,7 +151,7 @@ Shadow writes while an apply is open              refused and counted in ``REFUS
 Shadow writes while no apply is open              take effect at the next apply only
 A particle offered in the first cycle after       not accepted: ``ptclN_ready`` stays low until a clear has ended
 ``rst_n`` is released
-A frame starting in the first cycle after         discarded: the node waits for an idle cycle first
+A frame starting in the first two cycles after    discarded: the node waits for an idle cycle first
 ``ring_rst_n`` is released
 A command in the first cycle after ``rst_n``      acknowledged as aborted if its request is high when the core leaves
 is released                                       reset; otherwise it runs

@@ -344,7 +344,11 @@ A tile's sum is formed as its own value plus the buffer across z (0|2 or
 1|3), then plus the buffer across y (0|1 or 2|3). Each of the two additions
 is checked for signed overflow. A wrap sets the sticky seam overflow flag, reported in ``STATUS.SEAM_OVERFLOW``; the sum is sent
 wrapped. A buffer word is read or written once per cycle, so a line that
-touches a seam buffer takes four cycles and other lines one.
+touches a seam buffer takes four cycles. The drain keeps at most four beats
+in flight toward a four-entry output queue, so with ``cur_ready`` held high
+a drain takes about 4,130 cycles, a third of a beat per cycle. A deeper
+queue would shorten it (about 3,180 cycles at eight entries) for about
+1,000 more flops.
 
 The drain holds ``cur_valid`` high with stable data until ``cur_ready`` takes
 the beat. ``cur_ready`` may stay low for any time. After the drain, the
@@ -379,8 +383,9 @@ A node acts only on a frame of exactly three flits. A frame of any other
 length is discarded whole, with no response. A node in reset drives
 ``ring_out_valid`` low. A node leaving reset discards flits until the next
 idle cycle, so a cut frame is never realigned and never taken for a header.
-A frame that starts in the first cycle after ``ring_rst_n`` is released is
-therefore discarded.
+A frame that starts in the first two cycles after ``ring_rst_n`` is
+released, while the reset synchronizer still holds the node, is therefore
+discarded.
 
 Ring writes go into shadow registers at ring speed. The apply command copies
 all of them into the core domain through one request and acknowledge
