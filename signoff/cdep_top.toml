@@ -14,6 +14,24 @@ sdc = ["constraints/cdep_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cdep_top.shift.sdc"]
 
+# Scan ports in the functional mode, where the tester holds them, timed like the particle ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Functional ports in the shift mode, on the shift clock like the scan ports
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
