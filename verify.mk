@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci
+.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top
 
 # Reference model and unit tests
 model-test:
@@ -36,3 +36,11 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # Check the top's constraints against views of the placed partition, so CI needs no routing
 ci: model-test function-tile function-top ci-flow early-tile
 	$(MAKE) --no-print-directory TILE_VIEW_STAGE=3_place early-top
+
+# Picture of the placed top for the README
+PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(CURDIR)/$(TILE_VIEWS)/cdep_tile.lef
+placed-image-top: $(TOP_RESULTS)/3_place.odb
+	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def' | openroad -no_init -no_splash -exit
+	$(PYTHON_EXE) scripts/placed_image.py $(TOP_WORK)/3_place.def "$(PLACED_LEFS)" runs/cdep_top_placed.png
