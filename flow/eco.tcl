@@ -6,8 +6,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extract the routed wires
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract
 
 proc report_slack {when} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -56,7 +61,7 @@ if {[report_slack routed]} {
     filler_placement $::env(FILL_CELLS)
     global_connect
 
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract
     report_slack repaired
 }
 

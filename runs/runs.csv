@@ -13,3 +13,5 @@ top-place-1,d29ce29,cdep_top,place,15883,-0.027,-0.345,0.039,0.10,,96856,84.2
 tile-cts-1,b2c7335,cdep_tile,cts,54379,0.003,0.000,0.006,,,10905,49.0
 tile-grt-1,b2c7335,cdep_tile,grt,,0.001,0.000,0.010,0,,,
 top-cts-trial-3,b2c7335,cdep_top,cts,19721,-0.185,-0.204,0.010,,,97210,84.0
+tile-route-1,f38812f,cdep_tile,route,54885,0.026,0.000,-0.007,0,0,,
+tile-final-1,f38812f,cdep_tile,final,54876,0.026,0.000,-0.006,0,0,10942,49.0
