@@ -460,8 +460,17 @@ module cdep_drain (
     end
   end
 
+  // Arm the checks once reset has acted, since a start with every flop at one would trip them
+  reg checks_off;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_off <= 1'b0;
+    end
+  end
+
   // The spacing of requests relies on the partitions' fixed drain latency
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_valid && word_busy));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_seam && push_line));
+  assert property (@(posedge clk) disable iff (!rst_n || checks_off) !(line_valid && word_busy));
+  assert property (@(posedge clk) disable iff (!rst_n || checks_off) !(push_seam && push_line));
 
 endmodule
