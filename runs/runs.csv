@@ -16,3 +16,4 @@ top-cts-trial-3,b2c7335,cdep_top,cts,19721,-0.185,-0.204,0.010,,,97210,84.0
 tile-route-1,f38812f,cdep_tile,route,54885,0.026,0.000,-0.007,0,0,,
 tile-final-1,f38812f,cdep_tile,final,54876,0.026,0.000,-0.006,0,0,10942,49.0
 top-cts-1,9137a19,cdep_top,cts,19916,-0.168,-0.176,0.008,,,97226,85.0
+tile-signoff-1,f38812f,cdep_tile,signoff,54876,0.026,0.000,-0.006,0,0,10852,49.3

@@ -40,6 +40,11 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock mux or reset bypass of its own, since the top selects the shift clock and holds the resets off in test mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
