@@ -46,7 +46,14 @@ The gate simulations failed from a start of all ones in the first cycle,
 in an assertion of the top's drain unit, which the partition's bench
 simulates as RTL: the drain's synchronized reset had not arrived, so
 ``disable iff`` did not hold the check off. The assertions are now armed
-by a flop that reset clears (rtl/top/cdep_drain.v).
+by a flop that reset clears (rtl/top/cdep_drain.v, commit b2a500e). On the
+same partition database, a second run of gatesim and structure then passed
+(build/signoff/tile_gatesim):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 25 s
+   PASS  gatesim      24 of 24 items passed, 188 s
 
 The slew miss is the scan enable. The flow leaves ``scan_en`` free so that
 shift paths get hold repair, and nothing then buffers its 7,414 loads. The
