@@ -35,9 +35,9 @@ latency) are in scripts/ and run by `make` targets of checks.mk.
 | Partition 2:1 at 52% utilization | 213.84 x 106.92 um, 49.0% | -- | tile-final-1 |
 | Top plain channels at most 12 um | -- | 8.04 um | top-place-1 |
 | Signals to M6 (partition), M7 (top) | routed, M6 | not routed | tile-final-1 |
-| Static IR drop, 3% at 1.25 x peak (1.0% partition, 1.4% top) | see tile-signoff-1 | not measured | tile-signoff-1 |
+| Static IR drop, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 1.69% VDD, 1.87% VSS (estimate) | not measured | tile-signoff-1 |
 | Bank write at most 4 cycles after its read | 3 cycles; RTL assertion never fires | same | bench, `make bank-assert` |
-| Sustained rate at least 1,990 particles per 1,000 cycles | -- | 2,000 | bench run `+test=workload` |
+| Sustained rate at least 1,990 particles per 1,000 cycles | -- | 2,000 | bench run `+test=workload`, signoff bench check at 7e863d3 |
 
 Figures that rest on the register files' and seam buffers' typical-only
 timing views are estimates, and so are the power and IR figures, since the
