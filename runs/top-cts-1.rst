@@ -40,3 +40,14 @@ asynchronous input feeds under a maximum delay only.
 The top was run with the stock flow's targets directly, not through make,
 because the partition's stamps were stale (tile-route-1). Not run yet:
 detailed routing, the final report and GDS of the top.
+
+A global route of this database was started afterwards and ended with the
+session that ran it, during its timing repair, with the same endpoint
+still the worst:
+
+.. code-block:: text
+
+   120* | ... | -191.751 | -48793.4 | -2167.5 | 192 | u_ring/shadow_tile_map\[11\]$_SDFFE_PN0P_/SI
+
+So the top has no global route result, and its gate before detailed
+routing was never reached.
