@@ -35,7 +35,7 @@ $(TILE_WORK)/synth.stamp: FORCE
 
 $(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Floorplan $(TILE_CONFIG)@Routing flow/common.mk@Floorplan \
-		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl
+		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl flow/free_scan_enable.tcl
 
 $(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl
@@ -51,7 +51,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_WORK)/place.stamp $(TILE_RESULTS)/2_floorpla
 	$(TILE_ORFS) do-place
 
 $(TILE_WORK)/cts.stamp: $(TILE_WORK)/place.stamp FORCE
-	@$(HASH) $@ $< "$(TILE_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl
+	@$(HASH) $@ $< "$(TILE_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl
 
 $(TILE_WORK)/grt.stamp: $(TILE_WORK)/cts.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
@@ -120,7 +120,7 @@ $(TOP_WORK)/synth.stamp: $(TILE_VIEWS)/cdep_tile.lef FORCE
 
 $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Routing flow/common.mk@Floorplan $(TILE_VIEWS)/cdep_tile.lef \
-		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/scan_swap.tcl
+		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/scan_swap.tcl flow/free_scan_enable.tcl
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl
@@ -136,7 +136,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.o
 	$(TOP_ORFS) do-place
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
-	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl \
+	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl \
 		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl $(TILE_VIEWS)/cdep_tile.latency
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE

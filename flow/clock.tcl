@@ -24,9 +24,12 @@ proc box_center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Hang each SRAM clock pin on the nearest leaf buffer of its own net's tree
+# Give each SRAM a clock buffer of its own beside its pins, fed from the input of the nearest
+# leaf buffer of its net's tree: the SRAM then sees the registers' arrival less one leaf load,
+# and the leaf nets keep the slew that the tree builder gave them
 set ::partition_clocks {}
-set hung 0
+set feeds {}
+set direct 0
 foreach item $::macro_clocks {
     lassign $item iterm name
     if {[[[$iterm getInst] getMaster] getName] in $::env(CDEP_FED_MASTERS)} {
@@ -35,7 +38,7 @@ foreach item $::macro_clocks {
     }
     set root [$block findNet $name]
     lassign [box_center [$iterm getBBox]] x y
-    set best $root
+    set best ""
     set best_distance Inf
     foreach pair [tree_buffers $root] {
         lassign $pair buffer net
@@ -47,14 +50,36 @@ foreach item $::macro_clocks {
         lassign [box_center [$buffer getBBox]] buffer_x buffer_y
         set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $buffer
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    incr hung
+    if {$best eq ""} {
+        # A net without a tree, such as a gated net with few sinks: the pin goes back on it
+        $iterm connect $root
+        incr direct
+        continue
+    }
+    dict lappend feeds [[$iterm getInst] getName] [list $iterm $best]
 }
-puts "hung $hung macro clock pins on the register tree"
+set fed 0
+dict for {name pins} $feeds {
+    lassign [lindex $pins 0] first leaf
+    set stem [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_macro_$stem"]
+    set net [odb::dbNet_create $block "clk_macro_$stem"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pair $pins {
+        [lindex $pair 0] connect $net
+        incr fed
+    }
+    lassign [box_center [$first getBBox]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+puts "fed $fed macro clock pins through [dict size $feeds] buffers of their own, $direct directly"
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -68,6 +93,7 @@ if {[llength $::partition_clocks]} {
 
 # Read the constraints again so that port budgets count from the built tree
 source $::env(CDEP_SDC)
+source $::env(CDEP_FLOW_DIR)/free_scan_enable.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -5,6 +5,7 @@ ROOT_DIR := $(abspath $(FLOW_DIR)/..)
 
 export PLATFORM = asap7
 export FLOW_VARIANT = base
+export CDEP_FLOW_DIR := $(abspath $(FLOW_DIR))
 
 # Synthesis
 export CORNER = WC

@@ -116,7 +116,15 @@ foreach entry $ordered {
         set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
     }
 
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # Take the chain's input through a buffer beside its port, as the flow buffers the other inputs
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $previous
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]

@@ -20,7 +20,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 export CDEP_UTILIZATION = 0.52
-export CDEP_GROWTH = 1.16
+export CDEP_GROWTH = 1.10
 export CDEP_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
