@@ -44,11 +44,18 @@ set_input_delay {*}$core -min 0 [get_ports cur_ready]
 set_output_delay {*}$core -max 470 [get_ports {cur_valid cur_data[*] cur_last}]
 set_output_delay {*}$core -min 0 [get_ports {cur_valid cur_data[*] cur_last}]
 
-# Scan ports, idle in this mode, on the particle budget so that every endpoint stays timed
-set_input_delay {*}$core -max 380 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan ports, idle in this mode, on the particle budget so that every endpoint stays timed.
+# Chains 0 to 38 hold core flops; chain 39 holds the ring's, so its ports count from ring_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 380 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 380 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # Register ring
 set ring [at_mean_arrival ring_clk]
@@ -56,6 +63,12 @@ set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# The ring's scan chain
+set_input_delay {*}$ring -max 380 [get_ports {scan_in[39]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$ring -max 380 [get_ports {scan_out[39]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[39]}]
 
 # Bound core-to-ring crossings to one core period
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -102,6 +102,14 @@ foreach name $domain_names {
     }
 }
 
+# The constraints name each chain's clock: hold the stitch to them
+if {[info exists ::env(CDEP_CHAIN_CLOCKS)]} {
+    set clocks [lmap entry $ordered {lindex $entry 0}]
+    if {$clocks ne $::env(CDEP_CHAIN_CLOCKS)} {
+        utl::error FLW 944 "chains come out on clocks {$clocks}, the constraints expect {$::env(CDEP_CHAIN_CLOCKS)}"
+    }
+}
+
 # Stitch, ending no chain on a synchronizer's first stage
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index $base

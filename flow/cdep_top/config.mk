@@ -35,6 +35,8 @@ export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
 # Placement
 export CDEP_CHAINS = 8
 export CDEP_CHAIN_BASE = 32
+# The functional constraints time the last chain on ring_clk
+export CDEP_CHAIN_CLOCKS = clk clk clk clk clk clk clk ring_clk
 export CDEP_ASYNC_INPUTS = rst_n ring_rst_n
 export PLACE_DENSITY = 0.60
 
