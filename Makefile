@@ -35,10 +35,10 @@ $(TILE_WORK)/synth.stamp: FORCE
 
 $(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Floorplan $(TILE_CONFIG)@Routing flow/common.mk@Floorplan \
-		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl flow/free_scan_enable.tcl
+		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl
 
 $(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl
+	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_WORK)/synth.stamp
 	rm -f $(TILE_RESULTS)/1_*
@@ -120,10 +120,10 @@ $(TOP_WORK)/synth.stamp: $(TILE_VIEWS)/cdep_tile.lef FORCE
 
 $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Routing flow/common.mk@Floorplan $(TILE_VIEWS)/cdep_tile.lef \
-		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/scan_swap.tcl flow/free_scan_enable.tcl
+		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/scan_swap.tcl
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.stamp
 	rm -f $(TOP_RESULTS)/1_*

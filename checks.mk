@@ -19,8 +19,14 @@ RUN_CHECK = @mkdir -p $(CHECKS); ($(2)) 2>&1 | tee $(CHECKS)/$(1).log; \
 	*) echo "$(1) FAIL: stopped without a verdict, see $(CHECKS)/$(1).log"; exit 1 ;; \
 	esac
 
-.PHONY: checks scan-shift four-state flat-timing slvt-share utilization bank-assert
-checks: scan-shift four-state flat-timing slvt-share utilization bank-assert
+.PHONY: checks scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert
+checks: scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert
+
+# The shift simulation of each level's latest netlist, each with its own log
+scan-shift-tile:
+	$(MAKE) --no-print-directory scan-shift LEVEL=cdep_tile CHECKS=$(CHECKS)/cdep_tile
+scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift LEVEL=cdep_top CHECKS=$(CHECKS)/cdep_top
 
 scan-shift:
 	$(call RUN_CHECK,scan-shift,sh scripts/scan_shift.sh $(LEVEL) $(DB) $(TILE_DB))

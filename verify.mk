@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top
+.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top signoff
 
 # Reference model and unit tests
 model-test:
@@ -44,3 +44,14 @@ PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 placed-image-top: $(TOP_RESULTS)/3_place.odb
 	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def' | openroad -no_init -no_splash -exit
 	$(PYTHON_EXE) scripts/placed_image.py $(TOP_WORK)/3_place.def "$(PLACED_LEFS)" runs/cdep_top_placed.png
+
+# Every level from a clean checkout to GDS, the whole sign-off of each level with its figures
+# recorded in runs/signoff.csv, the project's own checks, and the layout picture of the top.
+# Outside CI: it takes hours. Every step runs, and the target fails if any of them did.
+signoff: $(TOP_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/cdep_tile.toml --record --out $(SIGNOFF_OUT)/cdep_tile || status=1; \
+	signoff run signoff/cdep_top.toml --record --out $(SIGNOFF_OUT)/cdep_top || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory image-top || status=1; \
+	exit $$status

@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/free_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
 
 # Clock tree

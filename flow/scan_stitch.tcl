@@ -168,3 +168,24 @@ foreach entry $ordered {
 }
 close $report
 utl::info FLW 943 "stitched $total flops into [llength $ordered] chains"
+
+# Buffer the scan enable at its port, which the flow's port buffering skips under case analysis.
+# The resize step then lets it go (free_scan_enable.tcl), so that repair builds its tree. Free during
+# global placement, its net of several thousand pins stopped the placer's timing-driven buffering (RSZ-2008).
+set port [$block findBTerm scan_en]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_en_buffer]
+set enable [odb::dbNet_create $block scan_en_buffered]
+set loads {}
+foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $enable
+}
+[$buffer findITerm A] connect [$port getNet]
+[$buffer findITerm Y] connect $enable
+set box [$port getBBox]
+$buffer setLocation [$box xMin] [$box yMin]
+$buffer setPlacementStatus PLACED
+utl::info FLW 945 "scan_en buffered at its port for [llength $loads] loads"

@@ -52,6 +52,3 @@ foreach inst [$block getInsts] {
         utl::error FLW 932 "[$inst getName] ($master) has no scan twin"
     }
 }
-
-# Let the flow see the scan enable as a signal from here on
-source $::env(CDEP_FLOW_DIR)/free_scan_enable.tcl
