@@ -120,7 +120,7 @@ $(TOP_WORK)/synth.stamp: $(TILE_VIEWS)/cdep_tile.lef FORCE
 
 $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Routing flow/common.mk@Floorplan $(TILE_VIEWS)/cdep_tile.lef \
-		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/scan_swap.tcl
+		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/cdep_top/bumps.tcl flow/scan_swap.tcl
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl
@@ -169,6 +169,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/eco.stamp $(TOP_RESULTS)/5_3_fillcell.od
 $(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.stamp $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# The bumps' feed points for sign-off, written with the top's power grid
+signoff/cdep_top.power.toml: $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_RESULTS)/power_sources.toml $@
 
 synth-top: $(TOP_RESULTS)/1_synth.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb

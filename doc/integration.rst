@@ -58,7 +58,10 @@ Scan
 ----
 
 The block has 40 scan chains, ``scan_in[8p+n]`` to ``scan_out[8p+n]`` for
-chain n of partition p and chains 32 to 39 for the top's own flops. Hold
+chain n of partition p and chains 32 to 39 for the top's own flops. Chains
+32 to 38 hold core flops and chain 39 the ring's, so in functional mode
+``scan_in[39]`` and ``scan_out[39]`` are timed on ``ring_clk`` and the others
+on ``clk``. Hold
 ``test_mode`` and ``scan_en`` at 1 to shift on ``scan_clk``. The scan flops
 have only an inverted output, so a chain may invert the data it shifts. The
 number of flops and the inversion of each chain are written by the flow in

@@ -471,11 +471,13 @@ pipe below its group and each accumulator below its bank. Signals route up
 to M6.
 
 The outline is sized from the synthesized netlist with every flop counted
-at its scan flop's size. With ``LANES`` = 4 that is 6,894 um2 of cells,
-which grows by about 16% through the clock tree and repair, plus 3,371 um2
-of banks. At 52% this gives a partition of 213.84 x 106.92 um
-(22,864 um2), larger than the first estimate of 174 x 87 um because the
-partition holds about 48,500 cells rather than 26,000.
+at its scan flop's size. With ``LANES`` = 4 that is 6,964 um2 of cells,
+which the outline lets grow by 10% through the clock tree and repair (the
+first routed partition grew by about 7.5%), plus 3,371 um2 of banks. At 52%
+this gives a partition of 209.952 x 104.760 um (21,995 um2), larger than
+the first estimate of 174 x 87 um because the partition holds about 48,500
+cells rather than 26,000. An earlier outline that allowed 16% of growth,
+213.84 x 106.92 um, ended at 49.3% on its final placement.
 
 The top places the partitions NW (R0), SW (MX), NE (MY) and SE (R180) so
 that every partition's pin edge faces a horizontal spine. The spine holds
@@ -484,7 +486,7 @@ end the ports, edge registers, ring and crossings. Every other gap is a
 plain channel of at most 12 um. Signals route up to M7.
 
 With two such partitions in each column, 8 um between the columns and a
-spine of 50.22 um, the top's die is 435.73 x 264.06 um (115,060 um2).
+spine of 50.22 um, the top's die is 427.95 x 259.74 um (111,156 um2).
 
 Power enters through VDD and VSS bumps on a 50 um grid. M8 and M9 straps
 cover the outline and join each partition's M7 supply pins. Static drop

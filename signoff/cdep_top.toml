@@ -1,4 +1,4 @@
-include = "signoff/cdep_top.limits.toml"
+include = ["signoff/cdep_top.limits.toml", "signoff/cdep_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -51,3 +51,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The bumps' feed points, written by the flow with the top's power grid
+[[rebuilt]]
+committed = "signoff/cdep_top.power.toml"
+built = "build/cdep_top/results/asap7/cdep_top/base/power_sources.toml"
