@@ -198,6 +198,7 @@ module cdep_drain (
   reg [1:0]  stage1_word;
   reg [1:0]  stage2_word;
   reg [1:0]  stage3_word;
+  reg [3:0]  stage3_select;  // stage3_word decoded, so that the seam adder's selects come straight from flops
   reg [1:0]  stage4_word;
   reg [10:0] stage1_line;
   reg [10:0] stage2_line;
@@ -222,6 +223,7 @@ module cdep_drain (
     stage1_word <= issue_word;
     stage2_word <= stage1_word;
     stage3_word <= stage2_word;
+    stage3_select <= 4'd1 << stage2_word;
     stage4_word <= stage3_word;
     stage1_line <= line_id;
     stage2_line <= stage1_line;
@@ -300,7 +302,8 @@ module cdep_drain (
   // Add 0|2 or 1|3 first and then 0|1 or 2|3, checking each addition for a signed
   // wrap as the model does. The total itself comes from one three-input sum.
   wire [255:0] work;
-  wire [63:0]  own_word = (stage3_word == 2'd0) ? line[63:0] : work[64*stage3_word +: 64];
+  wire [63:0]  own_word = ({64{stage3_select[0]}} & line[63:0]) | ({64{stage3_select[1]}} & work[127:64])
+                        | ({64{stage3_select[2]}} & work[191:128]) | ({64{stage3_select[3]}} & work[255:192]);
   wire [63:0]  sum;
   wire [1:0]   wrap;
 
@@ -360,7 +363,7 @@ module cdep_drain (
         end else if (w == 3) begin
           word <= line[64*w +: 64];
         end else begin
-          word <= (stage3_word == w) ? sum : line[64*w +: 64];
+          word <= stage3_select[w] ? sum : line[64*w +: 64];
         end
       end
 
