@@ -42,6 +42,9 @@ proc driver_center {net} {
     foreach bterm [$net getBTerms] { return [box_center [$bterm getBBox]] }
 }
 
+# Balance the gated branches first, since the partitions are fed against the registers' mean
+source [file join [file dirname [info script]] balance_gates.tcl]
+
 # Collect the root's loads, which carry the top's own tree
 set root [$block findNet [lindex $::partition_clocks 0 1]]
 set root_center [driver_center $root]
@@ -90,3 +93,6 @@ foreach feed $feeds {
     puts [format "%s: %d delay stages, arrival %.1f ps against %.1f ps" [$iterm getName] $stages \
         [expr {[slow_arrival $iterm] * 1e12}] [expr {$target * 1e12}]]
 }
+
+# Then the gates whose enables miss against the built tree's port budgets
+source [file join [file dirname [info script]] gate_enables.tcl]
