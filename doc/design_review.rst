@@ -174,3 +174,21 @@ nodes of an x line segment now fall in all four banks of a component, so the
 drain reads one beat in one cycle without a transpose buffer. The node of a
 segment that takes the remainder is the one in bank 3. Both choices are
 covered by the model test and by every drain comparison in the testbench.
+
+The drain selects the seam adder's operand word and result word from a
+one-hot copy of the word number, registered beside it, instead of decoding
+the binary number in the same cycle (rtl/top/cdep_drain.v, commit 6fe0a46).
+The top's clock tree runs missed setup by 14 to 17 ps at SS on the seam sum,
+of which about 140 ps went to that decode and its buffering. The function is
+unchanged: all twelve testbench runs, the top smoke test and the function
+group of the top's sign-off (bench, coverage, mutants) pass on it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6fe0a46: rtl/, design.json and
+designs/cdep_tile.json do not change after it. The drain change above is the
+last RTL change, made for the top's timing. Earlier changes after the trial
+netlist were the drain's assertions, armed once reset has acted (b2a500e),
+and the ones listed in the review tables. A later change to the RTL needs a
+reason from a report, a review or a failing test, and a new freeze commit.
