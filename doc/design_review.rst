@@ -188,7 +188,7 @@ RTL freeze
 
 The RTL is frozen at commit 6fe0a46: rtl/, design.json and
 designs/cdep_tile.json do not change after it. The drain change above is the
-last RTL change, made for the top's timing. Earlier changes after the trial
-netlist were the drain's assertions, armed once reset has acted (b2a500e),
-and the ones listed in the review tables. A later change to the RTL needs a
-reason from a report, a review or a failing test, and a new freeze commit.
+last RTL change, made for the top's timing; the one before it armed the
+drain's assertions once reset has acted (b2a500e), for the partition's gate
+simulation. A later change to the RTL needs a reason from a report, a review
+or a failing test, and a new freeze commit.
