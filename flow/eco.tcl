@@ -5,14 +5,20 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires
+# extract_parasitics drops the router's patches from the database it runs on. So the routed
+# wires are extracted in a session of their own, and this one writes the routed database
+# before any extraction: a copy of the input when nothing needs repair, else the repaired
+# database right after its detailed route.
+exec openroad -no_init -no_splash -exit $::env(CDEP_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Extract the repaired wires, once the database is written
 proc extract {} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_4_eco.spef
     read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
-define_process_corner -ext_model_index 0 X
-extract
 
 proc report_slack {when} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -60,10 +66,11 @@ if {[report_slack routed]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
     extract
     report_slack repaired
+} else {
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

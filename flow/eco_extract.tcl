@@ -1,0 +1,8 @@
+# Extraction of the routed database for the ECO step, in a session of its own,
+# since extract_parasitics drops the router's patches from the database it runs on
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
