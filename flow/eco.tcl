@@ -23,9 +23,11 @@ proc extract {} {
 proc report_slack {when} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $when $setup $hold \
-        [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-    return [expr {$setup < 0 || $hold < 0}]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps, %d slew and %d capacitance violations" \
+        $when $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $slews $caps]
+    return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
 }
 
 proc cell_places {} {
@@ -44,6 +46,7 @@ if {[report_slack routed]} {
     set before [cell_places]
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
     repair_timing -setup_margin 0 -hold_margin 5 -verbose
     detailed_placement
 
@@ -72,5 +75,6 @@ if {[report_slack routed]} {
     report_slack repaired
 } else {
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    file mtime $::env(RESULTS_DIR)/5_route.odb [clock seconds]
 }
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
