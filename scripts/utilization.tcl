@@ -1,7 +1,7 @@
 # Partition utilization and top channels
 
 # Accept 50 to 54% around the target of 52%. The outline is sized from the synthesized cell
-# area and an assumed growth of 1.16 through the tree and repair, and standard cells are about
+# area and an assumed growth of 1.10 through the tree and repair, and standard cells are about
 # two thirds of the used area, so a 6% miss in that growth moves utilization by 2 points.
 set utilization_low 50.0
 set utilization_high 54.0

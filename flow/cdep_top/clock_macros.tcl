@@ -87,3 +87,18 @@ foreach gate [$block getInsts] {
     utl::info FLW 970 "[$gate getName]: $size registers on $parts gates"
 }
 utl::info FLW 971 "$split clock gates added by splitting"
+
+# Make every clock gate of the top an SLVT one. A gate's enable must settle before the gate's own
+# clock, which runs ahead of its registers by their subtree, and the drain's port gate, whose enable
+# comes from cur_ready, missed that check by 33 ps after global routing with 73 ps of it in the
+# RVT gate's setup time; the SLVT gate's is about 24 ps less at SS.
+set swapped 0
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    if {![$gate swapMaster $fast_gate]} {
+        utl::error FLW 972 "[$gate getName] could not take [$fast_gate getName]"
+    }
+    incr swapped
+}
+utl::info FLW 973 "$swapped clock gates made SLVT"
