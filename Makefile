@@ -60,7 +60,7 @@ $(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TILE_WORK)/eco.stamp: $(TILE_WORK)/route.stamp FORCE
-	@$(HASH) $@ $< flow/eco.tcl flow/eco_extract.tcl
+	@$(HASH) $@ $< $(TILE_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_tile/pdn_eco.tcl
 
 $(TILE_WORK)/final.stamp: $(TILE_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Finishing flow/common.mk@Finishing
@@ -146,7 +146,7 @@ $(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/route.stamp FORCE
-	@$(HASH) $@ $< flow/eco.tcl flow/eco_extract.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl
 
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/layer_rc.tcl \

@@ -5,10 +5,15 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# A level's own changes to the routed database that need no routing, such as supply straps
+if {[info exists ::env(CDEP_ECO_TCL)] && $::env(CDEP_ECO_TCL) ne ""} {
+    source $::env(CDEP_ECO_TCL)
+}
+
 # extract_parasitics drops the router's patches from the database it runs on. So the routed
 # wires are extracted in a session of their own, and this one writes the routed database
-# before any extraction: a copy of the input when nothing needs repair, else the repaired
-# database right after its detailed route.
+# before any extraction: as read (with the level's own changes) when nothing needs repair,
+# else the repaired database right after its detailed route.
 exec openroad -no_init -no_splash -exit $::env(CDEP_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
@@ -74,7 +79,6 @@ if {[report_slack routed]} {
     extract
     report_slack repaired
 } else {
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-    file mtime $::env(RESULTS_DIR)/5_route.odb [clock seconds]
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -14,7 +14,7 @@ for item in "$@"; do
             printf '%s ' "$item"
             awk -v section="# $section" '
                 BEGIN { keep = 1 }
-                /^# (Synthesis|Floorplan|Placement|Clock tree|Routing|Global route|Detailed route|Finishing|Views)$/ { keep = ($0 == section) }
+                /^# (Synthesis|Floorplan|Placement|Clock tree|Routing|Global route|Detailed route|ECO|Finishing|Views)$/ { keep = ($0 == section) }
                 /^# (Macros|Corners)$/ { keep = 1 }
                 keep' "$file" | sha256sum
             ;;
