@@ -43,7 +43,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-
 # ECO
 # An east VDD strap on M7 that the grid's pattern leaves out, added to the routed database
 export CDEP_ECO_TCL = $(LEVEL_DIR)/pdn_eco.tcl
