@@ -55,16 +55,48 @@ if {[report_slack routed]} {
     repair_timing -setup_margin 0 -hold_margin 5 -verbose
     detailed_placement
 
-    # Destroy the wires of every net on a new, resized or moved cell
+    # Destroy the wires of every net on a new, resized or moved cell, and on the cells beside
+    # one in its row: a new neighbour can take a pin's only access point, and the router then
+    # stops on that pin (DRT-1231) although its net was not touched
     set touched {}
+    set changed {}
     dict for {name place} [cell_places] {
         if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-        foreach iterm [[$block findInst $name] getITerms] {
+        lappend changed [$block findInst $name]
+    }
+    set bins {}
+    set bin_width 5000
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+            dict lappend bins [list [$box yMin] $bin] $inst
+        }
+    }
+    set reach 600
+    set neighbours {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set low [expr {[$box xMin] - $reach}]
+        set high [expr {[$box xMax] + $reach}]
+        for {set bin [expr {$low / $bin_width}]} {$bin <= $high / $bin_width} {incr bin} {
+            if {![dict exists $bins [list [$box yMin] $bin]]} continue
+            foreach other [dict get $bins [list [$box yMin] $bin]] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+        dict set neighbours [$inst getName] $inst
+    }
+    dict for {name inst} $neighbours {
+        if {[[$inst getMaster] isFiller]} continue
+        foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             dict set touched [$net getName] $net
         }
     }
+    puts "[llength $changed] new or changed cells, [dict size $neighbours] with their neighbours"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
