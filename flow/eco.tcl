@@ -56,7 +56,7 @@ if {[report_slack routed]} {
     detailed_placement
 
     # Destroy the wires of every net on a new, resized or moved cell, and on the cells beside
-    # one in its row: a new neighbour can take a pin's only access point, and the router then
+    # one in its row and the rows above and below: a new neighbour can take a pin's only access point, and the router then
     # stops on that pin (DRT-1231) although its net was not touched
     set touched {}
     set changed {}
@@ -73,17 +73,21 @@ if {[report_slack routed]} {
         }
     }
     set reach 600
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
     set neighbours {}
     foreach inst $changed {
         set box [$inst getBBox]
         set low [expr {[$box xMin] - $reach}]
         set high [expr {[$box xMax] + $reach}]
-        for {set bin [expr {$low / $bin_width}]} {$bin <= $high / $bin_width} {incr bin} {
-            if {![dict exists $bins [list [$box yMin] $bin]]} continue
-            foreach other [dict get $bins [list [$box yMin] $bin]] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
-                dict set neighbours [$other getName] $other
+        foreach key [lmap row {-1 0 1} {expr {[$box yMin] + $row * $row_height}}] {
+            for {set bin [expr {$low / $bin_width}]} {$bin <= $high / $bin_width} {incr bin} {
+                if {![dict exists $bins [list $key $bin]]} continue
+                foreach other [dict get $bins [list $key $bin]] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
+                    dict set neighbours [$other getName] $other
+                }
             }
         }
         dict set neighbours [$inst getName] $inst
