@@ -44,8 +44,13 @@ proc cell_places {} {
     return $places
 }
 
-# Repair only what routing left, and reroute only the nets of touched cells
-if {[report_slack routed]} {
+# Repair only what routing left, and reroute only the nets of touched cells. A level can turn
+# the repair off (CDEP_ECO_REPAIR = 0) where its rerouting does not end.
+set repair [expr {![info exists ::env(CDEP_ECO_REPAIR)] || $::env(CDEP_ECO_REPAIR)}]
+if {[report_slack routed] && !$repair} {
+    puts "repair is off for this level: the routed database is written as read"
+}
+if {$repair && [report_slack checked]} {
     report_checks -path_delay max -group_path_count 5 -format end -digits 1
     report_checks -path_delay min -group_path_count 5 -format end -digits 1
     set before [cell_places]
