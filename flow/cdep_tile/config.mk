@@ -44,8 +44,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # ECO
-# An east VDD strap on M7 that the grid's pattern leaves out, added to the routed database
-export CDEP_ECO_TCL = $(LEVEL_DIR)/pdn_eco.tcl
+# An east VDD strap on M7 that the grid's pattern leaves out, and faster drivers for the nets
+# over their slew limit, added to the routed database
+export CDEP_ECO_TCL = $(LEVEL_DIR)/eco_changes.tcl
 # Its repair of 16 slew misses (0.3265 ns against 0.32) and hold to a 5 ps margin
 # stopped twice in rerouting with DRT-1231 at u_pipe_y/lane_gen[1].stage4_product[30] SI
 export CDEP_ECO_REPAIR = 0
