@@ -149,7 +149,7 @@ $(TOP_WORK)/eco.stamp: $(TOP_WORK)/route.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl
 
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/eco.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/layer_rc.tcl \
+	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/finish.tcl flow/cdep_top/layer_rc.tcl flow/cdep_top/rails.tcl \
 		$(TILE_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.stamp $(TOP_RESULTS)/3_place.odb

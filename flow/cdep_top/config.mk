@@ -57,7 +57,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finishing
 export ADDITIONAL_GDS = $(CDEP_VIEWS)/../results/asap7/cdep_tile/base/6_final.gds
-export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/finish.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
