@@ -1,0 +1,19 @@
+name,figure,value
+cdep_tile,bench_conflict_random_per_kcycle,1653
+cdep_tile,bench_conflict_single_per_kcycle,500
+cdep_tile,bench_cycles,18890
+cdep_tile,bench_particles_per_kcycle,2000
+cdep_tile,bench_steady_end_ns,11928
+cdep_tile,bench_steady_start_ns,2272
+cdep_tile,cell_area_um2,7468.52
+cdep_tile,core_area_um2,21319.5
+cdep_tile,die_area_um2,21994.6
+cdep_tile,excepted_endpoints,0
+cdep_tile,exceptions,4
+cdep_tile,hold_slack_ns,0.003494
+cdep_tile,period_ns,0.943
+cdep_tile,power_mw,116.358
+cdep_tile,setup_slack_ns,0.006011
+cdep_tile,synth_cells,48933
+cdep_tile,timed_endpoints,33584
+cdep_tile,wire_length_um,287131
