@@ -17,3 +17,10 @@ tile-route-1,f38812f,cdep_tile,route,54885,0.026,0.000,-0.007,0,0,,
 tile-final-1,f38812f,cdep_tile,final,54876,0.026,0.000,-0.006,0,0,10942,49.0
 top-cts-1,9137a19,cdep_top,cts,19916,-0.168,-0.176,0.008,,,97226,85.0
 tile-signoff-1,f38812f,cdep_tile,signoff,54876,0.026,0.000,-0.006,0,0,10852,49.3
+tile-cts-2,6914173,cdep_tile,cts,,0.002,0.000,0.010,,,,
+tile-grt-2,6914173,cdep_tile,grt,,-0.0005,-0.0005,0.010,0,,,
+tile-final-2,580bf61,cdep_tile,final,54079,0.006,0.000,0.0028,0,0,10839,51.3
+tile-signoff-2,4e19517,cdep_tile,signoff,54079,0.006,0.000,0.0035,0,0,10839,51.3
+tile-signoff-3,580bf61,cdep_tile,signoff,54079,0.006,0.000,0.0035,0,0,10839,51.3
+top-grt-2,abfceb8,cdep_top,grt,,-0.0333,-0.0384,0.010,0,,,
+top-grt-3,4e19517,cdep_top,grt,,-0.0044,-0.0165,0.010,0,,,
