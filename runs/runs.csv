@@ -24,3 +24,6 @@ tile-signoff-2,4e19517,cdep_tile,signoff,54079,0.006,0.000,0.0035,0,0,10839,51.3
 tile-signoff-3,580bf61,cdep_tile,signoff,54079,0.006,0.000,0.0035,0,0,10839,51.3
 top-grt-2,abfceb8,cdep_top,grt,,-0.0333,-0.0384,0.010,0,,,
 top-grt-3,4e19517,cdep_top,grt,,-0.0044,-0.0165,0.010,0,,,
+top-trial-route,6914173,cdep_top,route,,-0.0076,-0.024,-0.0102,0,,,
+top-final-1,8fed614,cdep_top,final,18989,-0.001,-0.001,-0.004,0,0,2802,84.3
+top-signoff-1,8fed614,cdep_top,signoff,18989,-0.001,-0.001,-0.409,0,0,2802,84.3
