@@ -35,3 +35,8 @@ top_layer = "M6"
 # peak-workload estimate: every bank read and written each cycle
 [power]
 macro_mw.fakeregfile_128x64 = 1.8
+
+# outline at 52% utilization on the final placement: 209.952 x 104.760 um, 2:1 (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 21995

@@ -104,3 +104,8 @@ macro_mw.fakeram_256x64 = 2.5
 [[goal]]
 figure = "bench_particles_per_kcycle"
 min = 1990
+
+# outline: four partitions, an 8 um channel between the columns and the spine, 427.95 x 259.74 um (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 111156
