@@ -192,3 +192,24 @@ last RTL change, made for the top's timing; the one before it armed the
 drain's assertions once reset has acted (b2a500e), for the partition's gate
 simulation. A later change to the RTL needs a reason from a report, a review
 or a failing test, and a new freeze commit.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The accumulator's two bank assertions are armed by a simulation-only
+       register that starts at 0 and is set while reset is asserted.
+     - The top's gate simulation failed at time 0 from every random start
+       state on the accumulator's assertion (cdep_accum.v, line 148), before
+       the partition's reset arrived (run top-signoff-1, gatesim).
+   * - The drain's arming register starts at 1, so that its checks are off
+       until reset has acted from any start state.
+     - A random start state of 0 left the drain's checks armed before reset,
+       the same fault as above. It was found by reading the drain's
+       arming, not by a failing run.
+
+The register file and drain changes above make the new freeze commit; the
+registers only feed assertions, so synthesis removes them.

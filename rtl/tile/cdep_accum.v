@@ -141,11 +141,20 @@ module cdep_accum (
     written_data <= bank_write_data;
   end
 
+  // Arm the checks once reset has acted, since a random start state would trip them
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that each read is written back three cycles later, and nothing else is
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !$past(bank_read, 3) || (bank_write && (bank_write_word == $past(bank_read_word, 3))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !bank_write || $past(bank_read, 3));
 
 endmodule

@@ -463,8 +463,8 @@ module cdep_drain (
     end
   end
 
-  // Arm the checks once reset has acted, since a start with every flop at one would trip them
-  reg checks_off;
+  // Arm the checks once reset has acted, since a random start state would trip them
+  reg checks_off = 1'b1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
