@@ -60,7 +60,7 @@ $(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TILE_WORK)/eco.stamp: $(TILE_WORK)/route.stamp FORCE
-	@$(HASH) $@ $< $(TILE_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_tile/eco_changes.tcl flow/cdep_tile/pdn_eco.tcl flow/cdep_tile/slew_eco.tcl
+	@$(HASH) $@ $< $(TILE_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_tile/slew_eco.tcl
 
 $(TILE_WORK)/final.stamp: $(TILE_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Finishing flow/common.mk@Finishing

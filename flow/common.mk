@@ -39,6 +39,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/free_scan_enable.tcl
+
+# Repair slew and load to 15% inside their limits, since routed wires came out longer than the
+# placement and global-route estimates (partition: 0.3398 ns against 0.32 at FF after routing)
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
 
 # Clock tree

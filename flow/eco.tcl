@@ -5,17 +5,17 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# A level's own changes to the routed database that need no routing, such as supply straps
-if {[info exists ::env(CDEP_ECO_TCL)] && $::env(CDEP_ECO_TCL) ne ""} {
-    source $::env(CDEP_ECO_TCL)
-}
-
 # extract_parasitics drops the router's patches from the database it runs on. So the routed
 # wires are extracted in a session of their own, and this one writes the routed database
 # before any extraction: as read (with the level's own changes) when nothing needs repair,
 # else the repaired database right after its detailed route.
 exec openroad -no_init -no_splash -exit $::env(CDEP_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Apply a level's own changes that need no rerouting, such as Vt swaps
+if {[info exists ::env(CDEP_ECO_TCL)] && $::env(CDEP_ECO_TCL) ne ""} {
+    source $::env(CDEP_ECO_TCL)
+}
 
 # Extract the repaired wires, once the database is written
 proc extract {} {
@@ -47,10 +47,11 @@ proc cell_places {} {
 # Repair only what routing left, and reroute only the nets of touched cells. A level can turn
 # the repair off (CDEP_ECO_REPAIR = 0) where its rerouting does not end.
 set repair [expr {![info exists ::env(CDEP_ECO_REPAIR)] || $::env(CDEP_ECO_REPAIR)}]
-if {[report_slack routed] && !$repair} {
+set failing [report_slack routed]
+if {$failing && !$repair} {
     puts "repair is off for this level: the routed database is written as read"
 }
-if {$repair && [report_slack checked]} {
+if {$repair && $failing} {
     report_checks -path_delay max -group_path_count 5 -format end -digits 1
     report_checks -path_delay min -group_path_count 5 -format end -digits 1
     set before [cell_places]

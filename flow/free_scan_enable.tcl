@@ -1,5 +1,7 @@
-# Scan enable free in the flow
+# Buffered ports free in the flow
 
-# The functional constraints hold scan_en at 0. After global placement the flow lets it go,
-# so that repair buffers its tree; sign-off's modes hold it again.
-unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en (and test_mode at the top) constant. After global
+# placement the flow lets them go, so that repair buffers their trees; sign-off's modes hold them again.
+foreach name $::env(CDEP_BUFFERED_PORTS) {
+    unset_case_analysis [get_ports $name]
+}

@@ -94,11 +94,15 @@ foreach name $domain_names {
         set half [expr {[llength $stripe] / 2}]
         set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-        set chain {}
+
+        # Keep each clock gate's flops together, in the order the stripe first meets them, so that
+        # a link between two flops leaves its branch of the tree only where one group ends
+        set groups {}
         foreach flop [concat $up $down] {
-            lappend chain [lindex $flop 2]
+            set inst [lindex $flop 2]
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
         }
-        lappend ordered [list $name $chain]
+        lappend ordered [list $name [concat {*}[dict values $groups]]]
     }
 }
 
@@ -169,23 +173,26 @@ foreach entry $ordered {
 close $report
 utl::info FLW 943 "stitched $total flops into [llength $ordered] chains"
 
-# Buffer the scan enable at its port, which the flow's port buffering skips under case analysis.
-# The resize step then lets it go (free_scan_enable.tcl), so that repair builds its tree. Free during
-# global placement, its net of several thousand pins stopped the placer's timing-driven buffering (RSZ-2008).
-set port [$block findBTerm scan_en]
-set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_en_buffer]
-set enable [odb::dbNet_create $block scan_en_buffered]
-set loads {}
-foreach iterm [[$port getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
+# Buffer the scan enable and the test mode at their ports, which the flow's port buffering skips
+# under case analysis. The resize step then lets them go (free_scan_enable.tcl), so that repair
+# builds their trees. Free during global placement, the enable's net of several thousand pins
+# stopped the placer's timing-driven buffering (RSZ-2008).
+foreach name $::env(CDEP_BUFFERED_PORTS) {
+    set port [$block findBTerm $name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_buffered]
+    set loads {}
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $net
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 945 "$name buffered at its port for [llength $loads] loads"
 }
-foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $enable
-}
-[$buffer findITerm A] connect [$port getNet]
-[$buffer findITerm Y] connect $enable
-set box [$port getBBox]
-$buffer setLocation [$box xMin] [$box yMin]
-$buffer setPlacementStatus PLACED
-utl::info FLW 945 "scan_en buffered at its port for [llength $loads] loads"

@@ -32,6 +32,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export CDEP_CHAINS = 8
 export CDEP_CHAIN_BASE = 0
 export CDEP_ASYNC_INPUTS =
+export CDEP_BUFFERED_PORTS = scan_en
 export PLACE_DENSITY = 0.62
 
 # Clock tree
@@ -44,9 +45,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # ECO
-# An east VDD strap on M7 that the grid's pattern leaves out, and faster drivers for the nets
-# over their slew limit, added to the routed database
-export CDEP_ECO_TCL = $(LEVEL_DIR)/eco_changes.tcl
+# Faster drivers for any net left over its slew limit, added to the routed database
+export CDEP_ECO_TCL = $(LEVEL_DIR)/slew_eco.tcl
 # Its repair of 16 slew misses (0.3265 ns against 0.32) and hold to a 5 ps margin
 # stopped twice in rerouting with DRT-1231 at u_pipe_y/lane_gen[1].stage4_product[30] SI
 export CDEP_ECO_REPAIR = 0

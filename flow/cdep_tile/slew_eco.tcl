@@ -3,10 +3,7 @@
 # The partition's routed database has 16 pins at 0.3265 ns of slew against 0.32 at SS (44 at
 # FF), and the ECO repair that buffers them stopped in rerouting (DRT-1231). A faster flavour
 # of a cell has the same footprint and pins, so each such net's driver moves one Vt faster
-# (RVT to LVT, LVT to SLVT) and no wire changes. The routed wires are extracted in a session
-# of their own, as the ECO step does, since extraction drops the router's patches.
-exec openroad -no_init -no_splash -exit $::env(CDEP_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# (RVT to LVT, LVT to SLVT) and no wire changes. The ECO step has read the routed parasitics.
 
 set swapped {}
 for {set round 0} {$round < 3} {incr round} {

@@ -38,6 +38,7 @@ export CDEP_CHAIN_BASE = 32
 # The functional constraints time the last chain on ring_clk
 export CDEP_CHAIN_CLOCKS = clk clk clk clk clk clk clk ring_clk
 export CDEP_ASYNC_INPUTS = rst_n ring_rst_n
+export CDEP_BUFFERED_PORTS = scan_en test_mode
 export PLACE_DENSITY = 0.60
 
 # Clock tree
