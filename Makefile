@@ -25,7 +25,7 @@ TILE_WORK := $(BUILD)/cdep_tile$(if $(strip $(LANES)),_lanes$(strip $(LANES)))
 TILE_RESULTS := $(TILE_WORK)/results/asap7/cdep_tile/base
 TILE_CONFIG := flow/cdep_tile/config.mk
 TILE_RTL = $(shell tclsh flow/files.tcl $(TILE_DESIGN) .)
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
+TILE_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TILE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	LANES=$(LANES) DESIGN_JSON=$(abspath $(TILE_DESIGN))
 
@@ -110,7 +110,7 @@ TOP_WORK := $(BUILD)/cdep_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/cdep_top/base
 TOP_CONFIG := flow/cdep_top/config.mk
 TOP_RTL = $(shell tclsh flow/files.tcl $(TOP_DESIGN) .)
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	DESIGN_JSON=$(abspath $(TOP_DESIGN)) CDEP_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 
@@ -137,7 +137,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.o
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl \
-		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl $(TILE_VIEWS)/cdep_tile.latency
+		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl flow/cdep_top/shift_balance.tcl \
+		$(TILE_VIEWS)/cdep_tile.latency
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl

@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top signoff
+.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top signoff signoff-tile signoff-top
 
 # Reference model and unit tests
 model-test:
@@ -47,11 +47,21 @@ placed-image-top: $(TOP_RESULTS)/3_place.odb
 
 # Every level from a clean checkout to GDS, the whole sign-off of each level with its figures
 # recorded in runs/signoff.csv, the project's own checks, and the layout picture of the top.
-# Outside CI: it takes hours. Every step runs, and the target fails if any of them did.
-signoff: $(TOP_RESULTS)/6_final.gds
+# Outside CI: it takes hours. The partition's sign-off runs beside the top's build (make -j 2),
+# each at its pinned core count. Every step runs, and the target fails if any of them did.
+SIGNOFF_CORES ?= 4
+STAGE_TIMES := $(BUILD)/stage_times.txt
+
+signoff-tile: $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/cdep_tile.lef
+	signoff run signoff/cdep_tile.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/cdep_tile
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/cdep_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/cdep_top
+
+signoff:
 	status=0; \
-	signoff run signoff/cdep_tile.toml --record --out $(SIGNOFF_OUT)/cdep_tile || status=1; \
-	signoff run signoff/cdep_top.toml --record --out $(SIGNOFF_OUT)/cdep_top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory image-top || status=1; \
+	sh scripts/stage_times.sh $(BUILD) | tee $(STAGE_TIMES); \
 	exit $$status

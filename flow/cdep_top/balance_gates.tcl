@@ -37,6 +37,19 @@ proc register_arrival {pin} {
     dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
 }
 
+# Delay a gate's clock pin by one stage at a time while the caller's condition holds
+proc delay_gate {gate stem condition most} {
+    set stages 0
+    while {[uplevel 1 [list expr $condition]] && $stages < $most} {
+        set clock_pin [$gate findITerm CLK]
+        add_stage [$clock_pin getNet] [list $clock_pin] BUFx4_ASAP7_75t_L [box_center [$gate getBBox]] \
+            ${stem}_[regsub -all {[^A-Za-z0-9_]} [$gate getName] _]_$stages
+        incr stages
+        update_timing
+    }
+    return $stages
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [register_arrival $pin]}] }
@@ -73,14 +86,7 @@ foreach entry [lsort -integer -index 0 $order] {
     set pins [dict get $groups $name]
     set gate [$block findInst $name]
     set before [mean_arrival $pins]
-    set stages 0
-    while {[mean_arrival $pins] < $target - $tolerance && $stages < $most_stages} {
-        set clock_pin [$gate findITerm CLK]
-        add_stage [$clock_pin getNet] [list $clock_pin] BUFx4_ASAP7_75t_L [box_center [$gate getBBox]] \
-            clock_balance_[regsub -all {[^A-Za-z0-9_]} $name _]_$stages
-        incr stages
-        update_timing
-    }
+    set stages [delay_gate $gate clock_balance {[mean_arrival $pins] < $target - $tolerance} $most_stages]
     puts [format "%s: %d registers, %d stages, mean arrival %.1f ps, was %.1f ps" $name [llength $pins] $stages \
         [expr {[mean_arrival $pins] * 1e12}] [expr {$before * 1e12}]]
 }

@@ -1,5 +1,9 @@
 # Macro clock pins off the tree
 
+# Hold the clock muxes on their functional clocks while the tree is built, since the
+# placement's resize step freed test_mode for its port buffer's repair
+set_case_analysis 0 [get_ports test_mode]
+
 source [file join [file dirname [info script]] .. clock_macros.tcl]
 
 # Find the gated nets that the detached pins left without a load

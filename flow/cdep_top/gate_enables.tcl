@@ -20,14 +20,7 @@ foreach entry [lsort -integer -index 0 $order] {
     set pins [dict get $groups $name]
     set gate [$block findInst $name]
     set before [enable_slack $gate]
-    set stages 0
-    while {[enable_slack $gate] < 0 && [mean_arrival $pins] < $target && $stages < $most_stages} {
-        set clock_pin [$gate findITerm CLK]
-        add_stage [$clock_pin getNet] [list $clock_pin] BUFx4_ASAP7_75t_L [box_center [$gate getBBox]] \
-            clock_enable_[regsub -all {[^A-Za-z0-9_]} $name _]_$stages
-        incr stages
-        update_timing
-    }
+    set stages [delay_gate $gate clock_enable {[enable_slack $gate] < 0 && [mean_arrival $pins] < $target} $most_stages]
     if {$stages} {
         puts [format "%s: enable slack %.1f ps after %d more stages, was %.1f ps; registers at %.1f ps" $name \
             [expr {[enable_slack $gate] * 1e12}] $stages [expr {$before * 1e12}] [expr {[mean_arrival $pins] * 1e12}]]

@@ -6,6 +6,7 @@
 # the cells that sit on it, which may only be fill, taps and end caps.
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set m1 [[ord::get_db_tech] findLayer M1]
 set m2 [[ord::get_db_tech] findLayer M2]
 
@@ -63,7 +64,7 @@ foreach name {VDD VSS} {
                 }
             }
             utl::info FLW 991 [format "removed the %s rail piece from %.3f to %.3f um at y %.3f um" $name \
-                [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y / 1000.0}]]
+                [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y / double($dbu)}]]
             odb::dbSBox_destroy $rail
             incr removed_rails
         }

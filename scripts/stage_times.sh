@@ -1,0 +1,46 @@
+#!/bin/sh
+# Wall time per flow stage
+set -u
+build=${1:-build}
+
+# Sum the elapsed times that each stage's logs give
+for level in cdep_tile cdep_top; do
+  logs=$build/$level/logs/asap7/$level/base
+  if [ ! -d "$logs" ]; then
+    echo "$level: no logs in $logs" >&2
+    continue
+  fi
+  for log in "$logs"/*.log; do
+    elapsed=$(grep -h "^Elapsed time:" "$log" | tail -n 1 | sed 's/^Elapsed time: \([0-9:.]*\).*/\1/')
+    [ -n "$elapsed" ] || continue
+    echo "$level $(basename "$log" .log) $elapsed"
+  done
+done | awk '
+  {
+    n = split($3, part, ":")
+    seconds = 0
+    for (i = 1; i <= n; i++) seconds = seconds * 60 + part[i]
+    stage = $2
+    sub(/_.*/, "", stage)
+    if ($2 ~ /^5_4/) stage = "5_4"
+    if ($2 ~ /^5_1/) stage = "5_1"
+    if ($2 ~ /^5_2/) stage = "5_2"
+    if ($2 ~ /^5_3/) stage = "5_3"
+    key = $1 " " stage
+    if (!(key in total)) order[++count] = key
+    total[key] += seconds
+    level[$1] += seconds
+  }
+  END {
+    for (i = 1; i <= count; i++) printf "%-28s %7.1f min\n", order[i], total[order[i]] / 60
+    for (name in level) printf "%-28s %7.1f min\n", name " all stages", level[name] / 60
+  }'
+
+# Give each sign-off run's span from its folder
+for level in cdep_tile cdep_top; do
+  folder=$build/signoff/$level
+  [ -f "$folder/report.json" ] || { echo "$level sign-off: no report"; continue; }
+  first=$(find "$folder" -type f -printf '%T@\n' | sort -n | head -n 1)
+  last=$(find "$folder" -type f -printf '%T@\n' | sort -n | tail -n 1)
+  awk -v name="$level sign-off" -v first="$first" -v last="$last" 'BEGIN { printf "%-28s %7.1f min\n", name, (last - first) / 60 }'
+done
