@@ -79,6 +79,21 @@ proc location {inst} {
     lassign [$inst getLocation] x y
     return [list $x $y]
 }
+
+# Flops by distance from a port, nearest first
+proc by_distance {insts bterm} {
+    set box [$bterm getBBox]
+    set ranked {}
+    foreach inst $insts {
+        lassign [location $inst] x y
+        lappend ranked [list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+}
+proc nearest {insts bterm} {
+    lindex [by_distance $insts $bterm] 0
+}
+
 set ordered {}
 foreach name $domain_names {
     set count [dict get $shares $name]
@@ -123,10 +138,24 @@ foreach entry $ordered {
     if {$length > $longest} {
         utl::error FLW 941 "chain $index would hold $length flops"
     }
-    for {set tail [expr {$length - 1}]} {$tail > 0 && [first_stage [lindex $chain $tail] $clock]} {incr tail -1} {}
-    if {$tail != $length - 1} {
-        set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+
+    # Start at the flop nearest the chain's input port and end at the one nearest its output port.
+    # The ports' budgets then cover short wires, and the long link into the stripe is a
+    # register-to-register path: from a stripe's far end, the partition's chain input took up to
+    # 67 ps more than its budget at the top.
+    set first [nearest $chain [$block findBTerm "scan_in\[$index\]"]]
+    set chain [concat [list $first] [lsearch -all -inline -not -exact $chain $first]]
+    set last ""
+    foreach candidate [by_distance [lrange $chain 1 end] [$block findBTerm "scan_out\[$index\]"]] {
+        if {![first_stage $candidate $clock]} {
+            set last $candidate
+            break
+        }
     }
+    if {$last eq ""} {
+        utl::error FLW 946 "chain $index has no flop to end on outside a synchronizer's first stage"
+    }
+    set chain [concat [lsearch -all -inline -not -exact $chain $last] [list $last]]
 
     # Take the chain's input through a buffer beside its port, as the flow buffers the other inputs
     set port [$block findBTerm "scan_in\[$index\]"]

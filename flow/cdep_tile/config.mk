@@ -20,7 +20,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 export CDEP_UTILIZATION = 0.52
-export CDEP_GROWTH = 1.10
+# Growth from the synthesized cells at scan size to the routed ones: 7.5% with 6,122 hold
+# buffers, about 2,000 fewer once the chains keep to their clock gates
+export CDEP_GROWTH = 1.07
 export CDEP_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -18,7 +18,9 @@ foreach name {VDD VSS} {
     }
 }
 
-# Bumps on the pitch grid, VDD and VSS alternating, each fed on the straps under its pad
+# Bumps on the pitch grid, VDD and VSS alternating, each fed on the straps under its pad at five
+# points along the pad's height, since the pad joins each strap over that length. One point a
+# strap at the bump's centre crowds the bump's whole current into it.
 set sources {VDD {} VSS {}}
 set columns [expr {int([$die xMax] / double($dbu) / $pitch)}]
 set rows [expr {int([$die yMax] / double($dbu) / $pitch)}]
@@ -31,7 +33,10 @@ for {set column 0} {$column < $columns} {incr column} {
         foreach strap [dict get $straps $net] {
             lassign $strap strap_x low high
             if {abs($strap_x - $x) > $reach || $y < $low || $y > $high} continue
-            dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+            foreach step {-2 -1 0 1 2} {
+                set point_y [expr {$y + $step * ($reach - 1.0) / 2.0}]
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            }
             incr fed
         }
         if {!$fed} {

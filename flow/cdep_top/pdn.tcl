@@ -13,9 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# M8 and M9 over the whole outline, each net on 17% or more of both layers
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.9 -pitch 9.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.9 -pitch 9.0 -offset 1.0
+# M8 and M9 over the whole outline at their widest, each net on a third of both layers.
+# No signal routes above M7 here. At 1.6 um on a 9 um pitch (18% a net) the top dropped 9%.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
