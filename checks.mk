@@ -19,8 +19,8 @@ RUN_CHECK = @mkdir -p $(CHECKS); ($(2)) 2>&1 | tee $(CHECKS)/$(1).log; \
 	*) echo "$(1) FAIL: stopped without a verdict, see $(CHECKS)/$(1).log"; exit 1 ;; \
 	esac
 
-.PHONY: checks scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert
-checks: scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert
+.PHONY: checks scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert mbist-netlist
+checks: scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert mbist-netlist
 
 # The shift simulation of each level's latest netlist, each with its own log
 scan-shift-tile:
@@ -45,3 +45,9 @@ utilization:
 
 bank-assert:
 	$(call RUN_CHECK,bank-assert,sh scripts/bank_assert.sh)
+
+# Simulate the BIST on the routed databases only, unless TILE_DB or TOP_DB name others
+FINAL_DATABASE = $(if $(filter file,$(origin $(1))),$(2)/6_final.odb,$($(1)))
+
+mbist-netlist:
+	$(call RUN_CHECK,mbist-netlist,sh scripts/mbist_netlist.sh $(call FINAL_DATABASE,TOP_DB,$(TOP_RESULTS)) $(call FINAL_DATABASE,TILE_DB,$(TILE_RESULTS)))
