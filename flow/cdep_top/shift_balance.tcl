@@ -5,41 +5,40 @@
 # the two failed hold in shift by up to 409 ps. A chain of buffers on the ring mux's scan_clk
 # input delays the ring's registers to the core's mean arrival. ring_clk does not pass through it.
 
-# Find the ring's clock mux, the cell with one input from ring_clk and one from scan_clk
-proc from_port {net port} {
-    for {set depth 0} {$depth < 4} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} { return 1 }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
+# Find the ring's clock mux, the one load of ring_clk, and the load of scan_clk (behind its
+# port buffer) that feeds it: synthesis builds the mux as an AO21 with an AND2 on the scan leg
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    return 0
+    return $loads
 }
-set ring_mux ""
+set ring_loads [input_loads [[$block findBTerm ring_clk] getNet]]
+if {[llength $ring_loads] != 1} {
+    utl::error FLW 995 "ring_clk drives [llength $ring_loads] pins, not one clock mux"
+}
+set ring_mux [[lindex $ring_loads 0] getInst]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads [input_loads $scan_net]
+if {[llength $scan_loads] == 1 && [string match BUF* [[[[lindex $scan_loads 0] getInst] getMaster] getName]]} {
+    set scan_net [[[[lindex $scan_loads 0] getInst] findITerm Y] getNet]
+}
 set scan_pin ""
-foreach inst [$block getInsts] {
-    if {[string match BUF* [[$inst getMaster] getName]]} continue
-    set ring_input ""
-    set scan_input ""
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[from_port [$iterm getNet] ring_clk]} { set ring_input $iterm }
-        if {[from_port [$iterm getNet] scan_clk]} { set scan_input $iterm }
-    }
-    if {$ring_input ne "" && $scan_input ne ""} {
-        set ring_mux $inst
-        set scan_pin $scan_input
+foreach iterm [input_loads $scan_net] {
+    set inst [$iterm getInst]
+    if {$inst eq $ring_mux} { set scan_pin $iterm }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getInst] eq $ring_mux} { set scan_pin $iterm }
+        }
     }
 }
-if {$ring_mux eq ""} {
-    utl::error FLW 995 "no cell takes both ring_clk and scan_clk"
+if {$scan_pin eq ""} {
+    utl::error FLW 996 "no load of scan_clk feeds the ring's clock mux [$ring_mux getName]"
 }
-utl::info FLW 996 "ring clock mux [$ring_mux getName], scan_clk on [[$scan_pin getMTerm] getName]"
+utl::info FLW 998 "ring clock mux [$ring_mux getName], its scan leg at [[$scan_pin getInst] getName]/[[$scan_pin getMTerm] getName]"
 
 # Measure both groups of registers as the shift mode clocks them
 set ring_pins [lmap pin [all_registers -clock ring_clk -clock_pins] {get_full_name $pin}]
@@ -64,7 +63,7 @@ proc shift_arrivals {ring_pins} {
 
 # Add buffers beside the mux until the ring's mean arrival is within 10 ps of the core's,
 # in batches sized by the delay that the last batch added
-set location [box_center [$ring_mux getBBox]]
+set location [box_center [[$scan_pin getInst] getBBox]]
 lassign [shift_arrivals $ring_pins] ring core
 puts [format "shift mode before: ring registers at %.1f ps, core registers at %.1f ps" [expr {$ring * 1e12}] [expr {$core * 1e12}]]
 set stages 0
