@@ -11,6 +11,10 @@ module cdep_tb;
   localparam int DRAIN = 3;
   localparam int BIST = 4;
 
+  // Cut a BIST near the middle of a partition's descending elements, which run from about 640 to 1,150
+  // cycles after its start. The write's response, where the count begins, comes some 45 cycles after it.
+  localparam int BIST_CUT_CYCLES = 840;
+
   localparam int ADDRESS_ID = 0;
   localparam int ADDRESS_CHARGE = 1;
   localparam int ADDRESS_TILE = 5;
@@ -373,6 +377,7 @@ module cdep_tb;
   bit     drain_compare = 1'b1;
   int     beat_index = 0;
   int     beat_mismatches = 0;
+  int     nonzero_beats = 0;
   bit     last_seen = 1'b0;
   bit     expected_seam = 1'b0;
   logic [255:0] expected_beats [$];
@@ -442,6 +447,7 @@ module cdep_tb;
       if (drain_compare) model_drain(expected_beats, overflow);
       expected_seam = overflow;
       beat_mismatches = 0;
+      nonzero_beats = 0;
             for (int index = 0; index < 4 * 3 * 16 * 8 * 8; index++) begin
         drained[index / 3072][(index / 1024) % 3][(index / 64) % 16][(index / 8) % 8][index % 8] = 0;
         drained_bad[index / 3072][(index / 1024) % 3][(index / 64) % 16][(index / 8) % 8][index % 8] = 0;
@@ -451,6 +457,7 @@ module cdep_tb;
       fail("more than 1350 beats in one drain");
       return;
     end
+    if (data != '0) nonzero_beats++;
     p = beat_tile[beat_index];
     c = beat_comp[beat_index];
     k = beat_k[beat_index];
@@ -1856,6 +1863,7 @@ module cdep_tb;
   // ring
   int refused_codes [4] = '{0, 5, 7, 16'hFFFF};
   logic [15:0] passing_headers [6] = '{16'h8001, 16'h80FF, 16'hA07F, 16'hC080, 16'hE0AA, 16'hC000};
+  logic [15:0] reserved_headers [5] = '{16'h8405, 16'hDF00, 16'hB100, 16'h1F02, 16'h4A01};
 
   task automatic test_ring();
     logic [15:0] value, status;
@@ -1933,10 +1941,18 @@ module cdep_tb;
              $sformatf("%04h %04h %04h", flits[15:0], flits[31:16], flits[47:32]));
     end
 
-    // Bits 12:8 of a header are defined as zero, so a node may pass them either way.
-    ring_send(16'h8405, ADDRESS_STATUS, 16'h0F0F);
-    ring_wait_frame(flits, got);
-    progress($sformatf("ring: a response with reserved header bit 10 set leaves as 0x%04h", flits[15:0]));
+    // Check that reserved bits 12:8 pass unchanged on responses and on requests for later nodes
+    progress("ring: reserved header bits 12:8 on passing frames");
+    foreach (reserved_headers[n]) begin
+      logic [15:0] expected;
+      expected = reserved_headers[n];
+      if (!expected[15]) expected[7:0] = expected[7:0] - 8'd1;
+      ring_send(reserved_headers[n], ADDRESS_CHARGE + 1, 16'h2D2D);
+      ring_wait_frame(flits, got);
+      report(got && flits[15:0] == expected && flits[31:16] == ADDRESS_CHARGE + 1 && flits[47:32] == 16'h2D2D,
+             $sformatf("header 0x%04h passes as 0x%04h with bits 12:8 unchanged", reserved_headers[n], expected),
+             $sformatf("%04h %04h %04h", flits[15:0], flits[31:16], flits[47:32]));
+    end
     ring_read(ADDRESS_CHARGE, value);
     report(value == shadow_charge[0], "passing frames leave the registers alone");
 
@@ -2187,6 +2203,7 @@ module cdep_tb;
       ring_read(ADDRESS_BIST, value);
       report(value[15] && value[4:0] == 0, $sformatf("BIST %0d on all 52 macros: result valid, no partition or seam buffer fails", round + 1),
              $sformatf("BIST_RESULT 0x%04h", value));
+      if (round == 0) bist_background();
       start_traffic(50);
       earlier = accepted_total;
       no_accept = 1;
@@ -2202,6 +2219,16 @@ module cdep_tb;
       clear_grid("bist clear");
     end
     bist_reset();
+    bist_cut();
+  endtask
+
+  // Drain the grid that a finished BIST leaves, before the mandatory clear
+  task automatic bist_background();
+    progress("bist: drain before the clear, over banks that held traffic before the BIST");
+    run_command(DRAIN, "drain after BIST 1");
+    // March C- ends with w0 and r0, so every word of every macro holds the zero background.
+    report(nonzero_beats == 0, "BIST leaves every bank at the zero background of March C-",
+           $sformatf("%0d of 1350 beats not zero", nonzero_beats));
   endtask
 
   // Reset the core halfway through a BIST, which must leave nothing of the test behind.
@@ -2220,6 +2247,40 @@ module cdep_tb;
     wait_streams_idle();
     run_command(DRAIN, "traffic after a BIST cut by a core reset");
     clear_grid("bist clear after reset");
+  endtask
+
+  // Cut a BIST in its descending elements and drain what the banks kept through the reset
+  task automatic bist_cut();
+    bit refused;
+    logic [15:0] status;
+    int differing, ones, others;
+    progress("bist: core reset in the second half of a BIST, then a drain before the clear");
+    command_write(BIST, refused);
+    report(!refused, "BIST before a later core reset accepted");
+    repeat (BIST_CUT_CYCLES) @(posedge clk);
+    core_reset(16);
+    wait_not_busy("BIST cut late by a core reset", status);
+    report(status[2] == 1'b1, "late core reset during a BIST: STATUS.ABORTED", $sformatf("STATUS 0x%04h", status));
+    run_command(DRAIN, "drain after a BIST cut late");
+
+    // Compare the lines that no seam touches, since every partition runs the same March from one start
+    differing = 0;
+    ones = 0;
+    others = 0;
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < 16; i++)
+        for (int j = 1; j < 7; j++)
+          for (int k = 1; k < 7; k++) begin
+            if (drained[0][c][i][j][k] == '1) ones++;
+            else if (drained[0][c][i][j][k] != '0) others++;
+            for (int p = 1; p < 4; p++) if (drained[p][c][i][j][k] !== drained[0][c][i][j][k]) differing++;
+          end
+    progress($sformatf("bist: the cut left %0d of 1728 currents of partition 0 at all ones", ones));
+    report(ones > 0 && others == 0, "a BIST cut by a core reset leaves only the two March backgrounds, ones still in place",
+           $sformatf("%0d at all ones, %0d at neither background", ones, others));
+    report(differing == 0, "a BIST cut by a core reset leaves the same pattern in all four partitions",
+           $sformatf("%0d currents differ from partition 0", differing));
+    restore("after a BIST cut late by a core reset", 0);
   endtask
 
   // conflict cases
