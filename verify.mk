@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top signoff signoff-tile signoff-top
+.PHONY: model-test unit-tests bench function-tile function-top early-tile early-top ci placed-image-top picture-top signoff signoff-tile signoff-top
 
 # Reference model and unit tests
 model-test:
@@ -44,6 +44,14 @@ PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 placed-image-top: $(TOP_RESULTS)/3_place.odb
 	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def' | openroad -no_init -no_splash -exit
 	$(PYTHON_EXE) scripts/placed_image.py $(TOP_WORK)/3_place.def "$(PLACED_LEFS)" runs/cdep_top_placed.png
+
+# Picture of the routed top by unit, each partition drawn from its own routed DEF in its four places
+picture-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/picture
+	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_def $(BUILD)/picture/cdep_top.def' | openroad -no_init -no_splash -exit
+	echo 'read_db $(TILE_RESULTS)/6_final.odb; write_def $(BUILD)/picture/cdep_tile.def' | openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/top_picture.py -rd top_def=$(BUILD)/picture/cdep_top.def -rd tile_def=$(BUILD)/picture/cdep_tile.def \
+		-rd lefs="$(PLACED_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" -rd image=runs/cdep_top_layout.png -rd width=800
 
 # Every level from a clean checkout to GDS, the whole sign-off of each level with its figures
 # recorded in runs/signoff.csv, the project's own checks, and the layout picture of the top.
