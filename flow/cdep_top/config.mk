@@ -20,7 +20,9 @@ FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CDEP_VIEWS)/cdep
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-export CDEP_SPINE = 50
+# The seam buffers stand 42.0 um tall in the spine, the 640 west-edge pins need 41 um at 0.064 um,
+# and the busiest cut through the spine uses 34% of its horizontal tracks at 50.22 um
+export CDEP_SPINE = 44.5
 export CDEP_CHANNEL = 8
 export CDEP_SEAM_GAP = 4
 export CDEP_BUMP_PITCH = 50

@@ -26,3 +26,39 @@ foreach entry [lsort -integer -index 0 $order] {
             [expr {[enable_slack $gate] * 1e12}] $stages [expr {$before * 1e12}] [expr {[mean_arrival $pins] * 1e12}]]
     }
 }
+
+# Delay clock gates whose registers' inputs are short of setup
+
+# Where a group's inputs come within 25 ps of their setup while the paths from its registers
+# keep twice that room, delay its gate, up to three stages. The drain's seam sum into
+# work_gen[2] missed by 5.5 ps at global route, launched 98 ps after its capture, while the
+# paths out of those words kept 57 ps.
+proc register_pin {clock_pin port} {
+    foreach pin [get_pins -of_objects [$clock_pin instance]] {
+        if {[get_property $pin lib_pin_name] eq $port} { return $pin }
+    }
+    return ""
+}
+proc group_slack {pins port} {
+    set worst Inf
+    foreach clock_pin $pins {
+        set pin [register_pin $clock_pin $port]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack * 1e-12)}] }
+    }
+    return $worst
+}
+set skew_margin 25e-12
+foreach entry [lsort -integer -index 0 $order] {
+    set name [lindex $entry 1]
+    set pins [dict get $groups $name]
+    set gate [$block findInst $name]
+    set before [group_slack $pins D]
+    set stages [delay_gate $gate clock_skew \
+        {[group_slack $pins D] < $skew_margin && [group_slack $pins QN] > [group_slack $pins D] + 2 * $skew_margin} 3]
+    if {$stages} {
+        puts [format "%s: input slack %.1f ps after %d stages, was %.1f ps; output slack %.1f ps" $name \
+            [expr {[group_slack $pins D] * 1e12}] $stages [expr {$before * 1e12}] [expr {[group_slack $pins QN] * 1e12}]]
+    }
+}
