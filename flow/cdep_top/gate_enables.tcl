@@ -29,10 +29,11 @@ foreach entry [lsort -integer -index 0 $order] {
 
 # Delay clock gates whose registers' inputs are short of setup
 
-# Where a group's inputs come within 25 ps of their setup while the paths from its registers
-# keep twice that room, delay its gate, up to three stages. The drain's seam sum into
-# work_gen[2] missed by 5.5 ps at global route, launched 98 ps after its capture, while the
-# paths out of those words kept 57 ps.
+# Where a group's inputs come within 25 ps of their setup, or miss it by up to 50 ps, while the
+# paths from its registers keep 50 ps more than that, delay its gate, up to three stages. The
+# drain's seam sum into work_gen[2] missed by 5.5 ps at global route, launched 98 ps after its
+# capture, while the paths out of those words kept 57 ps. Larger misses are left to repair, since
+# before it they come from paths not yet buffered.
 proc register_pin {clock_pin port} {
     foreach pin [get_pins -of_objects [$clock_pin instance]] {
         if {[get_property $pin lib_pin_name] eq $port} { return $pin }
@@ -56,7 +57,8 @@ foreach entry [lsort -integer -index 0 $order] {
     set gate [$block findInst $name]
     set before [group_slack $pins D]
     set stages [delay_gate $gate clock_skew \
-        {[group_slack $pins D] < $skew_margin && [group_slack $pins QN] > [group_slack $pins D] + 2 * $skew_margin} 3]
+        {[group_slack $pins D] < $skew_margin && [group_slack $pins D] > -2 * $skew_margin &&
+         [group_slack $pins QN] > max([group_slack $pins D], 0) + 2 * $skew_margin} 3]
     if {$stages} {
         puts [format "%s: input slack %.1f ps after %d stages, was %.1f ps; output slack %.1f ps" $name \
             [expr {[group_slack $pins D] * 1e12}] $stages [expr {$before * 1e12}] [expr {[group_slack $pins QN] * 1e12}]]
