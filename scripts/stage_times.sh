@@ -3,15 +3,21 @@
 set -u
 build=${1:-build}
 
-# Sum the elapsed times that each stage's logs give
+# Take each log's own elapsed time, or else the time since the log before it
 for level in cdep_tile cdep_top; do
   logs=$build/$level/logs/asap7/$level/base
   if [ ! -d "$logs" ]; then
     echo "$level: no logs in $logs" >&2
     continue
   fi
-  for log in "$logs"/*.log; do
+  previous=""
+  for log in $(ls -tr "$logs"/*.log); do
+    stamp=$(stat -c %Y "$log")
     elapsed=$(grep -h "^Elapsed time:" "$log" | tail -n 1 | sed 's/^Elapsed time: \([0-9:.]*\).*/\1/')
+    if [ -z "$elapsed" ] && [ -n "$previous" ]; then
+      elapsed=$((stamp - previous))
+    fi
+    previous=$stamp
     [ -n "$elapsed" ] || continue
     echo "$level $(basename "$log" .log) $elapsed"
   done
@@ -21,11 +27,9 @@ done | awk '
     seconds = 0
     for (i = 1; i <= n; i++) seconds = seconds * 60 + part[i]
     stage = $2
-    sub(/_.*/, "", stage)
-    if ($2 ~ /^5_4/) stage = "5_4"
-    if ($2 ~ /^5_1/) stage = "5_1"
-    if ($2 ~ /^5_2/) stage = "5_2"
-    if ($2 ~ /^5_3/) stage = "5_3"
+    if (stage ~ /^5_[1-4]/) stage = substr(stage, 1, 3)
+    else if (stage ~ /^[1-6]_/) stage = substr(stage, 1, 1)
+    else if (stage == "run") stage = "views"
     key = $1 " " stage
     if (!(key in total)) order[++count] = key
     total[key] += seconds
