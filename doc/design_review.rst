@@ -186,8 +186,9 @@ group of the top's sign-off (bench, coverage, mutants) pass on it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6fe0a46: rtl/, design.json and
-designs/cdep_tile.json do not change after it. The drain change above is the
+The RTL was frozen at commit 6fe0a46 and again, after the two changes in the
+table below, at commit 765628c: rtl/, design.json and designs/cdep_tile.json
+do not change after it. The drain change above is the
 last RTL change, made for the top's timing; the one before it armed the
 drain's assertions once reset has acted (b2a500e), for the partition's gate
 simulation. A later change to the RTL needs a reason from a report, a review
@@ -211,5 +212,4 @@ Changes after the freeze:
        the same fault as above. It was found by reading the drain's
        arming, not by a failing run.
 
-The register file and drain changes above make the new freeze commit; the
-registers only feed assertions, so synthesis removes them.
+The registers only feed assertions, so synthesis removes them.
