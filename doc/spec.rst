@@ -457,7 +457,37 @@ mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift mode
 open on ``scan_en``.
 
 Every flop is on a scan chain. The partition has eight chains and the top
-eight of its own, 40 in all on ``scan_in`` and ``scan_out``.
+eight of its own, 40 in all on ``scan_in`` and ``scan_out``. A chain keeps
+the flops of each clock gate together, so that it changes branch of the clock
+tree only where one gate's group ends, and it starts and ends on the flops
+nearest its two ports.
+
+In the shift mode ``scan_clk`` reaches the ring's registers through the
+ring's short tree and the core's registers through the core's tree, about
+540 ps later at SS. A chain of buffers on the scan leg of the ring's clock
+mux delays the ring's registers to the core's mean arrival, so that the
+functional paths between the two domains, timed on one clock in that mode,
+hold. ``ring_clk`` does not pass through that chain.
+
+Clock insertion and port budgets
+--------------------------------
+
+The partition's ports are registered on both sides, so each budget is set
+from the partition's mean clock arrival: 60% of the period (566 ps) lies
+outside the partition and the rest inside. The partition's mean insertion
+delay is about 254 ps at SS and 157 ps at FF (its views). The top feeds each
+partition's clock pin that much ahead of its own registers' mean arrival, so
+that both sides of a partition port see one clock edge. A pin is fed within
+one delay stage, about 15 ps.
+
+The top's ports count from the mean arrival of the top's registers on the
+port's clock: 380 ps of input and output delay on the particle streams,
+470 ps on the current stream, and 4 ns on the ring. The scan ports are idle
+in the functional mode and are timed there on the particle budget, so that
+every endpoint stays timed. The clock gates of the top are delayed one stage
+at a time to meet their enables, and a gate whose registers' inputs come
+within 25 ps of setup while their outputs keep 50 ps more is delayed to move
+that margin across (useful skew).
 
 Floorplan and power
 -------------------
@@ -471,13 +501,12 @@ pipe below its group and each accumulator below its bank. Signals route up
 to M6.
 
 The outline is sized from the synthesized netlist with every flop counted
-at its scan flop's size. With ``LANES`` = 4 that is 6,964 um2 of cells,
-which the outline lets grow by 10% through the clock tree and repair (the
-first routed partition grew by about 7.5%), plus 3,371 um2 of banks. At 52%
-this gives a partition of 209.952 x 104.760 um (21,995 um2), larger than
-the first estimate of 174 x 87 um because the partition holds about 48,500
-cells rather than 26,000. An earlier outline that allowed 16% of growth,
-213.84 x 106.92 um, ended at 49.3% on its final placement.
+at its scan flop's size: 6,955 um2 of cells with ``LANES`` = 4, which the
+outline lets grow by 7% through the clock tree and repair, plus 3,371 um2
+of banks. At 52% this gives a core of 20,794 um2 and, with 1.08 um margins,
+a partition of 207.792 x 103.680 um (21,544 um2). The growth follows the
+routed partitions: 7.5% with 6,122 hold buffers, and 6.3% at the tree once
+the chains kept to their clock gates and took 3,761.
 
 The top places the partitions NW (R0), SW (MX), NE (MY) and SE (R180) so
 that every partition's pin edge faces a horizontal spine. The spine holds
@@ -485,8 +514,20 @@ the router, the drain, the seam buffers at its east end, and at its west
 end the ports, edge registers, ring and crossings. Every other gap is a
 plain channel of at most 12 um. Signals route up to M7.
 
-With two such partitions in each column, 8 um between the columns and a
-spine of 50.22 um, the top's die is 427.95 x 259.74 um (111,156 um2).
+The spine's height is the largest of three needs:
+
+=========================  ======================================================
+Need                       Height
+=========================  ======================================================
+seam buffers               42.0 um standing, plus a row of clearance on each side
+west-edge pins             640 pins at 0.064 um or more on M4 and M6: 41 um + 2 um
+busiest cut                about 1,100 wires; 40% of M2, M4 and M6 at 44.55 um
+=========================  ======================================================
+
+The top's own cells fill about 17% of a spine of 44.55 um. A trial global
+route at 50.22 um used 34% of the horizontal tracks at the busiest cut
+(x = 220 um), and one at 44.55 um 40%, both without overflow. With 8 um
+between the columns, the top's die is 423.63 x 251.91 um (106,717 um2).
 
 Power enters through VDD and VSS bumps on a 50 um grid. M8 and M9 straps
 cover the outline and join each partition's M7 supply pins. Static drop
