@@ -521,12 +521,12 @@ Need                       Height
 =========================  ======================================================
 seam buffers               42.0 um standing, plus a row of clearance on each side
 west-edge pins             640 pins at 0.064 um or more on M4 and M6: 41 um + 2 um
-busiest cut                about 1,100 wires; 40% of M2, M4 and M6 at 44.55 um
+busiest cut                about 1,200 wires; 43% of M2, M4 and M6 at 44.55 um
 =========================  ======================================================
 
 The top's own cells fill about 17% of a spine of 44.55 um. A trial global
-route at 50.22 um used 34% of the horizontal tracks at the busiest cut
-(x = 220 um), and one at 44.55 um 40%, both without overflow. With 8 um
+route at 50.22 um used 34% of the horizontal tracks at its busiest cut, and
+one at 44.55 um 43%, both without overflow. With 8 um
 between the columns, the top's die is 423.63 x 251.91 um (106,717 um2).
 
 Power enters through VDD and VSS bumps on a 50 um grid. M8 and M9 straps
