@@ -38,7 +38,7 @@ $(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp FORCE
 		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl
 
 $(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl
+	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_WORK)/synth.stamp
 	rm -f $(TILE_RESULTS)/1_*
@@ -123,7 +123,7 @@ $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/cdep_top/bumps.tcl flow/scan_swap.tcl
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.stamp
 	rm -f $(TOP_RESULTS)/1_*

@@ -38,7 +38,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/free_scan_enable.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 
 # Repair slew and load to 15% inside their limits, since routed wires came out longer than the
 # placement and global-route estimates (partition: 0.3398 ns against 0.32 at FF after routing)
