@@ -229,3 +229,4 @@ FORCE:
 
 include verify.mk
 include checks.mk
+include handoff.mk
