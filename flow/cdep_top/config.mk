@@ -42,6 +42,11 @@ export CDEP_CHAIN_CLOCKS = clk clk clk clk clk clk clk ring_clk
 export CDEP_ASYNC_INPUTS = rst_n ring_rst_n
 export CDEP_BUFFERED_PORTS = scan_en test_mode
 export PLACE_DENSITY = 0.60
+# Repair 30% inside the slew and load limits, since the nets from the router to the east
+# partitions' pins run about 190 um: routed, 74 of them were over 0.32 ns on INVx2 drivers
+# that repair had passed on their estimates with the shared 15%
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Clock tree
 export CDEP_MACRO_CLOCK_PINS = clk
