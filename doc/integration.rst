@@ -68,10 +68,10 @@ West-edge port order
 
 Pins are placed south to north in the order below, each bus with its bits
 ascending, spread evenly over the spine's west edge from 1 um above the
-southern partitions to 1 um below the northern ones (y = 104.68 to
-147.23 um, 0.067 um apart). Pin ``n``, counted from 0 at the south end, lies
-on M4 when ``n`` is even and on M6 when it is odd, each on its layer's
-track.
+southern partitions to 1 um below the northern ones: 640 pins with their
+centres from y = 104.70 to 147.22 um, about 0.067 um apart. Pin ``n``,
+counted from 0 at the south end, lies on M4 when ``n`` is even and on M6
+when it is odd, each on its layer's track.
 
 =========  ====================================================  ===================  ================
 Pins       Ports                                                 Neighbour            Budget outside
