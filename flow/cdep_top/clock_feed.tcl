@@ -42,6 +42,9 @@ proc driver_center {net} {
     foreach bterm [$net getBTerms] { return [box_center [$bterm getBBox]] }
 }
 
+# Move far registers to nearer leaves of their branch
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
 # Balance the gated branches first, since the partitions are fed against the registers' mean
 source [file join [file dirname [info script]] balance_gates.tcl]
 
@@ -99,3 +102,6 @@ source [file join [file dirname [info script]] gate_enables.tcl]
 
 # Then the ring's tree against the core's in shift mode
 source [file join [file dirname [info script]] shift_balance.tcl]
+
+# And repair the hold that shift mode sees between the two domains
+source [file join [file dirname [info script]] shift_hold.tcl]

@@ -1,0 +1,69 @@
+# Far clock sinks
+
+# The tree builder can leave a register on a leaf net whose buffer stands far away: five of the
+# drain's port registers at x = 6 um hung on a leaf buffer at x = 101 um, and their clock slew
+# reached 105 ps at TT against 60. A register more than 30 um from its leaf buffer moves to the
+# nearest leaf buffer at the same depth below the same gate, if that one is less than half as far.
+
+set reach 30.0
+set dbu [$block getDbUnitsPerMicron]
+
+# The leaf buffers below each gate or root, by depth
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc branch_of {buffer} {
+    set depth 0
+    set inst $buffer
+    while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]] && $depth < 64} {
+        set inst [clock_driver [[$inst findITerm A] getNet]]
+        incr depth
+    }
+    return [list [expr {$inst eq "" ? "port" : [$inst getName]}] $depth]
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+    }
+    if {$registers} { dict lappend leaves [branch_of $driver] $driver }
+}
+
+# Move each far register to a nearer leaf of its branch
+set moved 0
+dict for {branch buffers} $leaves {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        lassign [box_center [$buffer getBBox]] buffer_x buffer_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            lassign [box_center [$iterm getBBox]] x y
+            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+            if {$distance <= $reach} continue
+            set best ""
+            set best_distance $distance
+            foreach other $buffers {
+                if {$other eq $buffer} continue
+                lassign [box_center [$other getBBox]] other_x other_y
+                set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq "" || $best_distance > $distance / 2} continue
+            $iterm connect [[$best findITerm Y] getNet]
+            puts [format "%s: from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$buffer getName] \
+                $distance [$best getName] $best_distance]
+            incr moved
+        }
+    }
+}
+utl::info FLW 999 "$moved clock sinks moved to nearer leaf buffers"
