@@ -19,8 +19,12 @@ RUN_CHECK = @mkdir -p $(CHECKS); ($(2)) 2>&1 | tee $(CHECKS)/$(1).log; \
 	*) echo "$(1) FAIL: stopped without a verdict, see $(CHECKS)/$(1).log"; exit 1 ;; \
 	esac
 
-.PHONY: checks scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert mbist-netlist
-checks: scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert mbist-netlist
+.PHONY: checks scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir ir-maps mbist-netlist
+checks: scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir mbist-netlist
+
+# Sign-off runs that the drop checks and maps read
+TILE_SIGNOFF ?= $(BUILD)/signoff/cdep_tile
+TOP_SIGNOFF ?= $(BUILD)/signoff/cdep_top
 
 # The shift simulation of each level's latest netlist, each with its own log
 scan-shift-tile:
@@ -45,6 +49,20 @@ utilization:
 
 bank-assert:
 	$(call RUN_CHECK,bank-assert,sh scripts/bank_assert.sh)
+
+# The top's M7 to M9 grid, each partition drawing over its pins as its own run does
+top-ir:
+	$(call RUN_CHECK,top-ir,$(PYTHON_EXE) scripts/top_ir.py --db $(TOP_DB) --signoff $(TOP_SIGNOFF) \
+		--partition-signoff $(TILE_SIGNOFF) --work $(CHECKS)/top_ir)
+
+# Drop maps of both levels from sign-off's voltages, and of the top from top-ir's solution
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_map.py --level cdep_tile --db $(TILE_DB) --signoff $(TILE_SIGNOFF) \
+		--out 'runs/ir_cdep_tile_{net}.png' --work $(CHECKS)/ir_map
+	$(PYTHON_EXE) scripts/ir_map.py --level cdep_top --db $(TOP_DB) --signoff $(TOP_SIGNOFF) \
+		--out 'runs/ir_cdep_top_{net}.png' --work $(CHECKS)/ir_map
+	$(PYTHON_EXE) scripts/ir_map.py --level cdep_top --db $(TOP_DB) --nodes $(CHECKS)/top_ir \
+		--out 'runs/ir_cdep_top_own_{net}.png' --work $(CHECKS)/ir_map
 
 # Simulate the BIST on the routed databases only, unless TILE_DB or TOP_DB name others
 FINAL_DATABASE = $(if $(filter file,$(origin $(1))),$(2)/6_final.odb,$($(1)))
