@@ -27,3 +27,9 @@ top-grt-3,4e19517,cdep_top,grt,,-0.0044,-0.0165,0.010,0,,,
 top-trial-route,6914173,cdep_top,route,,-0.0076,-0.024,-0.0102,0,,,
 top-final-1,8fed614,cdep_top,final,18989,-0.001,-0.001,-0.004,0,0,2802,84.3
 top-signoff-1,8fed614,cdep_top,signoff,18989,-0.001,-0.001,-0.409,0,0,2802,84.3
+tile-cts-3,c1c33a4,cdep_tile,cts,,,,0.010,,,7390,50.5
+top-trial-2,3b49a22,cdep_top,grt,,0.0009,0.0,0.0101,0,,,
+top-trial-3,da9a2a8,cdep_top,grt,,-0.0055,-0.0141,0.0101,0,,,
+signoff-1,053cf62,cdep_tile,signoff,51511,0.0065,0.0,0.0031,0,0,7284,51.5
+signoff-1,ec42bed,cdep_top,signoff,17338,0.0057,0.0,-0.142,0,0,2661,86.0
+signoff-2,c2aadcb,cdep_tile,signoff,52469,0.0179,0.0,0.0068,0,0,7412,52.1
