@@ -529,10 +529,29 @@ route at 50.22 um used 34% of the horizontal tracks at its busiest cut, and
 one at 44.55 um 43%, both without overflow. With 8 um
 between the columns, the top's die is 423.63 x 251.91 um (106,717 um2).
 
-Power enters through VDD and VSS bumps on a 50 um grid. M8 and M9 straps
-cover the outline and join each partition's M7 supply pins. Static drop
-must stay within 3% at 1.25 times the peak power, that is 2.4% at the peak
-workload: 1.4% at the top and 1.0% in the partition. The peak workload is
-full-rate deposition with every macro read and written each cycle, taken
-as 1.8 mW per 128x64 macro and 2.5 mW per 256x64 macro (estimates, since
-the macro models carry no power).
+Power enters through VDD and VSS bumps on a 50 um grid, the two nets
+alternating, each bump a 16 um pad that feeds every M9 strap of its net
+beneath it. M8 and M9 straps cover the outline at 2.0 um on a 6.0 um pitch
+for each net, the widest that M8 allows with 1.0 um of spacing, so that each
+net has a third of both layers. No signal routes above M7 at the top. The M8
+straps cross each partition's M7 supply pins (0.544 um, a VDD and a VSS
+strap every 10.8 um) and join them with via arrays. The partition's own M7
+pattern is centred on its core, so that both nets reach both ends.
+
+Static drop must stay within 3% at 1.25 times the peak power, that is 2.4%
+at the peak workload: 1.4% (9.8 mV at 0.7 V) at the top and 1.0% in the
+partition. The peak workload is full-rate deposition with every macro read
+and written each cycle, taken as 1.8 mW per 128x64 macro and 2.5 mW per
+256x64 macro (estimates, since the macro models carry no power). The kit's
+register-file model also carries power of its own (1.345 pJ per edge on each
+clock and 129 uW of leakage, about 5.9 mW at 1.06 GHz), to which sign-off
+adds the 1.8 mW, so every drop figure is conservative.
+
+At about 482 mW the top draws 689 mA a net, 34 mA for each of its 20 bumps
+a net. The partition meets its share (0.68% in run signoff-2). The top does
+not: with each partition's current drawn at its own pin joints, most of it
+enters beside the banks at the die's north and south edges, and the drop
+there is 4 to 6%. Cuts beyond about 100 a joint and wider straps than M8
+allows change little; the current per bump and the distance from the banks
+to same-net bumps set the drop. About 6 mA a bump (a 22 um pitch) or banks
+turned to face the spine with a 30 um pitch would meet 1.4% (run record top-ir-1).
