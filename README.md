@@ -86,11 +86,8 @@ scratch folder before you start.
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
 files by content, configuration files by section). Databases, netlists and
-reports stay under `build/`, which is never committed. The routed
-databases of both levels were built in a second work tree of this
-repository, with `build/` linked to the same folder, at the commits named in
-runs/; their stage stamps match the inputs of the commit that records them,
-so `make final-top` there finds nothing to redo.
+reports stay under `build/`, which is never committed. The routed databases of run signoff-2 were built by `make signoff` in a clean
+clone of this repository (runs/signoff-2.rst).
 
 ## Documents
 
