@@ -186,9 +186,10 @@ group of the top's sign-off (bench, coverage, mutants) pass on it.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 6fe0a46 and again, after the two changes in the
-table below, at commit 765628c: rtl/, design.json and designs/cdep_tile.json
-do not change after it. The drain change above is the
+The RTL was frozen at commit 6fe0a46, again at commit 765628c after the
+first two changes in the table below, and again after the third, at the
+commit that carries it: rtl/, design.json and designs/cdep_tile.json do not
+change after that. The drain change above is the
 last RTL change, made for the top's timing; the one before it armed the
 drain's assertions once reset has acted (b2a500e), for the partition's gate
 simulation. A later change to the RTL needs a reason from a report, a review
@@ -211,5 +212,13 @@ Changes after the freeze:
      - A random start state of 0 left the drain's checks armed before reset,
        the same fault as above. It was found by reading the drain's
        arming, not by a failing run.
+   * - The accumulator's checks are armed after four reset cycles in a row,
+       counted by a simulation-only register, instead of after one.
+     - The top's gate simulation still failed from random start states 2 and
+       3, 4 ns in, on the accumulator's assertion (cdep_accum.v, line 154;
+       run signoff-2, gatesim). The top's five reset registers start in any
+       state, so the partition can see one reset cycle and then a release
+       before the real reset arrives. The assertion's history is three
+       cycles deep, so four reset cycles in a row clear it.
 
 The registers only feed assertions, so synthesis removes them.

@@ -141,12 +141,14 @@ module cdep_accum (
     written_data <= bank_write_data;
   end
 
-  // Arm the checks once reset has acted, since a random start state would trip them
-  reg checks_armed = 1'b0;
+  // Arm the checks after four reset cycles in a row. Their history is three cycles deep, and
+  // the top's reset registers can start in any state and pulse the partition's reset briefly.
+  reg  [2:0] reset_cycles = 3'd0;
+  wire       checks_armed = reset_cycles[2];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (!checks_armed) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
     end
   end
 
