@@ -157,9 +157,11 @@ foreach entry $ordered {
     }
     set chain [concat [lsearch -all -inline -not -exact $chain $last] [list $last]]
 
-    # Take the chain's input through a buffer beside its port, as the flow buffers the other inputs
+    # Take the chain's input through a buffer beside its port, as the flow buffers the other inputs.
+    # The buffer is a strong one because the chain's first flop can stand far from the port: in
+    # flat timing a BUFx2 took 309 ps into 24.5 fF and missed func setup by 32 ps at SS (run signoff-2).
     set port [$block findBTerm "scan_in\[$index\]"]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] "scan_in_buffer_$index"]
     set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
     [$buffer findITerm A] connect [$port getNet]
     [$buffer findITerm Y] connect $previous

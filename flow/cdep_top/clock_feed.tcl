@@ -100,6 +100,9 @@ foreach feed $feeds {
 # Then the gates whose enables miss against the built tree's port budgets
 source [file join [file dirname [info script]] gate_enables.tcl]
 
+# Then the registers at the ports against their mean
+source [file join [file dirname [info script]] port_skew.tcl]
+
 # Then the ring's tree against the core's in shift mode
 source [file join [file dirname [info script]] shift_balance.tcl]
 

@@ -12,11 +12,30 @@ create_clock -name shift_hold -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_hold]
 set_clock_uncertainty -hold 8 [get_clocks shift_hold]
 set_clock_groups -name shift_hold_alone -asynchronous -group [get_clocks shift_hold] -group [get_clocks {clk ring_clk}]
+
+# Give the inputs the shift mode's hold budget at the registers' mean arrival, as the shift
+# mode's constraints do. The ring's registers sit later than that mean, and routing moved them
+# 54 ps further from it than the placement estimate showed (run signoff-2: ring_in and the
+# ring's scan_in missed by 81 ps), so the ports into the ring get 60 ps more.
 estimate_parasitics -placement
+set outside [at_mean_arrival shift_hold]
+set ring_scan_in "scan_in\[[expr {$::env(CDEP_CHAIN_BASE) + [lsearch $::env(CDEP_CHAIN_CLOCKS) ring_clk]}]\]"
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set core_inputs {}
+foreach port [get_ports {scan_in[*] ptcl0_valid ptcl0_data[*] ptcl1_valid ptcl1_data[*] cur_ready}] {
+    if {[get_full_name $port] eq $ring_scan_in} {
+        lappend ring_inputs $port
+    } else {
+        lappend core_inputs $port
+    }
+}
+set_input_delay {*}$outside -min 0 -add_delay $core_inputs
+set_input_delay {*}$outside -min -60 -add_delay $ring_inputs
 puts [format "shift mode hold before repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing -hold -hold_margin 20 -verbose
 puts [format "shift mode hold after repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-unset_clock_groups -asynchronous -name shift_hold_alone
-delete_clock [get_clocks shift_hold]
+
+# Keep the clock and its port delays, since OpenSTA crashes once a delay with a reference pin is
+# removed. With test_mode at 0 again it reaches no register, and the clock groups keep it apart.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

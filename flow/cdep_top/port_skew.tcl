@@ -1,0 +1,96 @@
+# Port register skew
+
+# Sign-off holds every register at a port within 5% of the period (47.15 ps) of the port
+# registers' mean arrival. After the gates were balanced, two of the drain's FIFO entries under
+# its delayed gate reached 49.7 ps at SS (run signoff-2). A late register moves up to the input
+# net of its leaf buffer, and an early one gets delay stages, until each lies within 35 ps of
+# the mean at the placement estimate. The estimate reads wider than the routed tree (65.5 ps
+# for that entry at the tree's estimate, 49.7 ps routed), and most of the drain's output
+# registers sit near +29 ps, where moving them would only add to the tree.
+set skew_window 35e-12
+set most_moves 64
+
+# Find the core clock's registers at the ports from the timed paths through them, leaving out
+# the clocks and the test controls
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+    }
+    set pins {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$end pin]
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [get_property $end startpoint]
+    }
+    set found {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set sta_pin [sta::find_pin [$clock_pin getName]]
+        if {![dict exists [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk]} continue
+        dict set found [$inst getName] $sta_pin
+    }
+    return $found
+}
+
+proc port_mean {registers} {
+    set sum 0.0
+    dict for {name pin} $registers { set sum [expr {$sum + [register_arrival $pin]}] }
+    return [expr {$sum / [dict size $registers]}]
+}
+
+update_timing
+set registers [port_registers]
+set mean [port_mean $registers]
+set worst 0.0
+dict for {name pin} $registers {
+    set worst [expr {max($worst, abs([register_arrival $pin] - $mean))}]
+}
+puts [format "%d port registers of clk, mean arrival %.1f ps, worst skew %.1f ps" \
+    [dict size $registers] [expr {$mean * 1e12}] [expr {$worst * 1e12}]]
+
+# Move late registers one buffer up, and delay early ones by a stage
+set moves 0
+dict for {name pin} $registers {
+    if {$moves >= $most_moves} break
+    set arrival [register_arrival $pin]
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$arrival > $mean + $skew_window} {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set upper [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        update_timing
+        if {[register_arrival $pin] < $mean - $skew_window} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            update_timing
+            continue
+        }
+        incr moves
+    } elseif {$arrival < $mean - $skew_window} {
+        set stem port_skew_[regsub -all {[^A-Za-z0-9_]} $name _]
+        set stages 0
+        while {[register_arrival $pin] < $mean - $skew_window && $stages < 4} {
+            add_stage [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L [box_center [$inst getBBox]] ${stem}_$stages
+            incr stages
+            update_timing
+        }
+        incr moves
+    }
+}
+set mean [port_mean $registers]
+set worst 0.0
+dict for {name pin} $registers {
+    set worst [expr {max($worst, abs([register_arrival $pin] - $mean))}]
+}
+puts [format "port skew: %d registers moved, mean arrival %.1f ps, worst skew %.1f ps" \
+    $moves [expr {$mean * 1e12}] [expr {$worst * 1e12}]]
