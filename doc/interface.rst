@@ -42,6 +42,10 @@ both high at the rising edge of ``clk``. Valid must not depend on ready.
 The block keeps ``cur_valid`` and ``cur_data`` stable until the beat moves.
 Bits 127:104 of a particle record are ignored.
 
+In the shift mode every port is driven and strobed on ``scan_clk``, with
+4 ns on each side of the edge. The functional budgets and the pin order are
+in the integration notes.
+
 Partition ports
 ---------------
 

@@ -489,6 +489,21 @@ at a time to meet their enables, and a gate whose registers' inputs come
 within 25 ps of setup while their outputs keep 50 ps more is delayed to move
 that margin across (useful skew).
 
+Sign-off holds every register at a port within 5% of the period (47.15 ps)
+of the port registers' mean arrival. After the gates are balanced and
+delayed, the tree step moves a port register that arrives more than 35 ps
+late up to the input of its leaf buffer, and gives one that arrives more
+than 35 ps early a delay stage. The placement estimate reads about 15 ps
+wider than the routed tree, which leaves that much of the limit to routing.
+
+In the shift mode every port is timed on ``scan_clk`` with 4 ns on each
+side, counted from the mean arrival of all registers. The ring's registers
+arrive later than that mean, so its inputs (``ring_in_valid``,
+``ring_in_data`` and the ring chain's ``scan_in[39]``) need more hold delay
+than the core's. The tree step repairs hold in the shift mode with these
+budgets and 60 ps more on the ring's inputs, which is what routing moved
+the ring away from the core's mean in an earlier run.
+
 Floorplan and power
 -------------------
 
