@@ -178,10 +178,14 @@ The register files (``fakeregfile_128x64``) and seam buffers
 (``fakeram_256x64``) have a typical Liberty view only. The flow times them
 with that view at every corner, with the SDCs' derates on them widened to
 10%, so the macro arcs in the slow and fast views of both levels are
-estimates. The macros carry no power either: the power and IR-drop figures
-take 1.8 mW for each 128x64 macro and 2.5 mW for each 256x64 macro, the
-specification's estimate (section Floorplan and power). The macros have no
-layout of their own and are empty cells in both GDS files.
+estimates. The power and IR-drop figures add 1.8 mW for each 128x64 macro
+and 2.5 mW for each 256x64 macro, the specification's estimate (section
+Floorplan and power), to the power that the kit's macro models carry of
+their own (about 5.9 mW for a register file at 1.06 GHz, from 1.345 pJ an
+edge on each of its two clocks and 129 uW of leakage). A register file is
+therefore counted at about four times the specification's figure, and every power and drop figure is
+conservative. The macros have no layout of their own and are empty cells
+in both GDS files.
 
 The kit's extraction rules hold one RC model, so the slow, fast and typical
 SPEF files of a level are the same extraction under three names.

@@ -34,3 +34,5 @@ signoff-1,053cf62,cdep_tile,signoff,51511,0.0065,0.0,0.0031,0,0,7284,51.5
 signoff-1,ec42bed,cdep_top,signoff,17338,0.0057,0.0,-0.142,0,0,2661,86.0
 signoff-2,c2aadcb,cdep_tile,signoff,52469,0.0179,0.0,0.0068,0,0,7412,52.1
 signoff-2,be1336d,cdep_top,signoff,18549,0.0112,0.0,-0.081,0,0,2784,86.1
+signoff-3,9720eb2,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
+signoff-3,9720eb2,cdep_top,route,,,,,,,,
