@@ -63,6 +63,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Detailed route
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# ECO
+# Its repair of hold to a 5 ps margin (4 hold buffers, 18 new cells) stopped twice in rerouting
+# with DRT-1231 at u_drain/fifo_gen[0].entry[225] D, the second time with the new cells padded
+export CDEP_ECO_REPAIR = 0
+
 # Finishing
 export ADDITIONAL_GDS = $(CDEP_VIEWS)/../results/asap7/cdep_tile/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/finish.tcl
