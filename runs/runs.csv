@@ -36,3 +36,6 @@ signoff-2,c2aadcb,cdep_tile,signoff,52469,0.0179,0.0,0.0068,0,0,7412,52.1
 signoff-2,be1336d,cdep_top,signoff,18549,0.0112,0.0,-0.081,0,0,2784,86.1
 signoff-3,9720eb2,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
 signoff-3,9720eb2,cdep_top,route,,,,,,,,
+signoff-4,f008450,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
+signoff-4,f008450,cdep_top,signoff,19123,0.0030,0.0,-0.0035,0,0,2824,86.1
+top-portskew-1,8a47a0a,cdep_top,cts,,,,,,,,

@@ -32,7 +32,7 @@ Cell area                7,412.3 um2         7,442.9 um2
 Utilization              52.1%               52.2%
 Setup, func, SS          +17.9 ps            +11.7 ps
 Setup, func, TT / FF     +191.3 / +230.0 ps  +183.1 / +228.3 ps
-Hold, func, SS / TT / FF +19.7 / +13.2 /     +18.5 / +12.8 /
+Hold, func, SS/TT/FF     +19.7 / +13.2 /     +18.5 / +12.8 /
                          +6.8 ps             +6.7 ps
 Router violations        0                   0
 DRC, LVS                 0, pass             0, pass

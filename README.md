@@ -13,31 +13,32 @@ placed four times. The top `cdep_top` routes particles to the partitions,
 sums the seam nodes that neighbouring tiles share through four 256x64
 buffers, drains the grid and holds the ring and the clock-domain crossings.
 
-![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-1, commit ec42bed; make picture-top)](runs/cdep_top_layout.png)
+![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-4, commit f008450; make picture-top)](runs/cdep_top_layout.png)
 
 ## Status
 
-The design is **not signed off**. The figures below come from run signoff-2
-(`make signoff` in a clean clone, partition at c2aadcb, top's stages at
-be1336d; runs/signoff-2.rst) unless another run is named; runs/signoff.csv
-holds the figures that `signoff run --record` wrote.
+Release 1.0 (doc/release.rst) is commit f008450, built by run signoff-4
+(`make signoff` in a clean clone, restarted twice after changes to the
+top's ECO step; runs/signoff-4.rst). The figures below come from that run
+and its `signoff run --release` at both levels.
 
-- Partition `cdep_tile`: routed to GDS, every sign-off check passes. The
-  run's only failure is its own stale pending row for slew, removed after it
-  (the slew misses were closed by splitting nets of more than 32 loads,
-  runs/tile-slew-1.rst).
-- Top `cdep_top`: routed to GDS with the four partitions, SIGNOFF FAIL.
-  Open: hold in shift mode (-81 ps at SS, 69 endpoints, port paths into the
-  ring's chain), port-register skew (49.7 ps against 47.15 on 2 of 689),
-  IR drop (2.81% / 2.88% in sign-off's model, which draws each partition's
-  current at one node; 5.96% / 4.15% in the own check top-ir, against 1.4%),
-  gate simulation (the accumulator's assertion from random starts 2 and 3)
-  and levels. Each stands in signoff/pending with its cause.
-- RTL frozen at 765628c (doc/design_review.rst, section RTL freeze).
-- Own checks (signoff-2): scan shift at both levels, four-state, bank
+- Partition `cdep_tile`: routed to GDS, **SIGNOFF PASS** (28 checks, and
+  29 with `--release`).
+- Top `cdep_top`: routed to GDS with the four partitions, **not signed
+  off** (SIGNOFF FAIL). Open: hold in shift mode (-1.07 ps at SS on one
+  endpoint, -3.48 ps at TT on four, core into ring), port-register skew
+  (64.6 ps at SS against 47.15, the router's stream counters early), and
+  IR drop (2.81% VDD / 2.88% VSS in sign-off's model, which draws each
+  partition's current at one node; above 1.4% in the own check top-ir as
+  well). The routed repair that would take the hold misses is off at both
+  levels, since its rerouting stops with DRT-1231 (runs/top-eco-1.rst).
+  Each miss stands in signoff/pending with its cause.
+- RTL frozen at the commit recorded in doc/design_review.rst, section RTL
+  freeze.
+- Own checks of run signoff-4: scan shift at both levels, four-state, bank
   assertion, SLVT share, utilization and channels, and mbist-netlist PASS;
-  flat timing FAIL (func setup -32 ps at SS, shift hold -68 ps); top-ir FAIL
-  (run signoff-1).
+  flat timing FAIL (func setup -67 ps at SS into a partition chain input,
+  shift hold -1 ps); top-ir FAIL (5.97% / 4.16%).
 
 Sign-off is the installed command `signoff`; only SIGNOFF PASS at every
 level signs the design off. The project's own checks are in scripts/ and
@@ -45,25 +46,28 @@ run by `make` targets of checks.mk.
 
 | Target (Requirements, section 4) | Partition | Top |
 |---|---|---|
-| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +17.9 ps SS, +191.3 TT, +230.0 FF; shift +5.73 ns | func +11.2 ps SS, +121.5 TT, +175.7 FF; shift +0.90 ns |
-| Hold, 8 ps, also at FF | func +19.7 ps SS, +13.2 TT, +6.8 FF | func +30.5 ps SS, +16.5 TT, +7.9 FF; shift -81 ps SS, -43 ps FF (open) |
-| Flat timing across the hierarchy | -- | func setup -32 ps SS; shift hold -68 ps (open) |
-| SLVT at most 28% of cells | pass (`make slvt-share`) | pass |
-| Partition 2:1 at 52% utilization | 207.792 x 103.680 um, 52.1% | die 423.63 x 251.91 um (106,717 um2), 86.1% with the partitions |
-| Cells | 48,777 at synthesis, 52,469 placed | 15,045 at synthesis, 18,549 placed, 193,405 with the partitions |
-| Top plain channels at most 12 um, spine | -- | 8.04 um channel, spine 44.55 um |
+| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.7 ps SS, +183.1 TT, +228.3 FF; shift +5.72 ns | func +3.0 ps SS, +118.5 TT, +163.0 FF; shift +0.886 ns |
+| Hold, 8 ps, also at FF | func +18.5 ps SS, +12.8 TT, +6.7 FF | func +28.4 ps SS, +15.0 TT, +3.8 FF; shift -1.07 ps SS, -3.48 ps TT, +2.2 ps FF (open) |
+| Flat timing across the hierarchy | -- | func setup -67 ps SS; shift hold -1 ps SS; FF passes (open) |
+| SLVT at most 28% of cells | 23.6% (`make slvt-share`) | 13.8%; 22.8% over the block |
+| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.1% with the partitions |
+| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 19,123 placed, 194,029 with the partitions |
+| Top plain channels at most 12 um, spine | -- | 8.04 um channel, spine 44.55 um (`make utilization`) |
 | Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations |
-| DRC, LVS | 0 (34,930 stock markers not judged), pass | 0 (239,213 stock markers not judged), pass |
-| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.68% (estimate) | 2.81% VDD / 2.88% VSS in sign-off's model; 5.96% / 4.15% own check (estimate, open) |
-| Power at the workload | 116.1 mW (estimate) | 482.2 mW (estimate) |
+| DRC, LVS | 0 (34,668 stock markers not judged), pass | 0 (238,772 stock markers not judged), pass |
+| Port-register skew, 5% of the period | 15.1 ps | 64.6 ps SS, 49.5 ps TT, 39.0 ps FF against 47.15 (open) |
+| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.681% (estimate) | 2.81% VDD / 2.88% VSS in sign-off's model; 5.97% / 4.16% own check (estimate, open) |
+| Power at the workload | 116.2 mW (estimate) | 482.8 mW with the partitions (estimate) |
 | Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same |
 | Sustained rate | -- | 2,000 particles per 1,000 cycles |
 | Memory BIST on the final netlist | -- | clean run and injected faults reported (`make mbist-netlist`) |
 
 Figures that rest on the typical-only SRAM views, and all power and IR
-figures, are estimates. `make signoff` took about 3.5 hours of flow and
-sign-off at 8 threads; neither run went through at one commit without a
-restart (runs/signoff-2.rst).
+figures, are estimates. Power and drop are also conservative, since the
+register-file model's own power (about 5.9 mW a macro) is counted on top
+of the specification's 1.8 mW. Run signoff-4 took about 5 hours at 8
+threads, about 4 without its two stopped ECO attempts, and did not go
+through at one commit (runs/signoff-4.rst).
 
 ## Using the repository
 
@@ -86,8 +90,8 @@ scratch folder before you start.
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
 files by content, configuration files by section). Databases, netlists and
-reports stay under `build/`, which is never committed. The routed databases of run signoff-2 were built by `make signoff` in a clean
-clone of this repository (runs/signoff-2.rst).
+reports stay under `build/`, which is never committed. The routed databases of run signoff-4 were built by `make signoff` in a clean
+clone of this repository (runs/signoff-4.rst).
 
 ## Documents
 
@@ -97,6 +101,7 @@ clone of this repository (runs/signoff-2.rst).
 | doc/interface.rst | ports, registers, and the outcome where requests meet |
 | doc/integration.rst | west-edge port order, partition pins, resets and scan |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/release.rst | release 1.0: its commit, run, verdicts and open items |
 | tb/README.rst | the testbench runs |
 | scripts/README.rst | the project's own checks, their limits and the bad inputs they failed on |
 | runs/ | the table of runs (runs.csv) and a record of each run that decided something |
