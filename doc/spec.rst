@@ -563,10 +563,12 @@ clock and 129 uW of leakage, about 5.9 mW at 1.06 GHz), to which sign-off
 adds the 1.8 mW, so every drop figure is conservative.
 
 At about 482 mW the top draws 689 mA a net, 34 mA for each of its 20 bumps
-a net. The partition meets its share (0.68% in run signoff-2). The top does
+a net. The partition meets its share (0.681% in run signoff-4). The top does
 not: with each partition's current drawn at its own pin joints, most of it
 enters beside the banks at the die's north and south edges, and the drop
 there is 4 to 6%. Cuts beyond about 100 a joint and wider straps than M8
 allows change little; the current per bump and the distance from the banks
 to same-net bumps set the drop. About 6 mA a bump (a 22 um pitch) or banks
 turned to face the spine with a 30 um pitch would meet 1.4% (run record top-ir-1).
+The drop maps of both levels, one a net from the release run's voltages,
+are in the run record Static drop maps.
