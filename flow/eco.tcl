@@ -59,18 +59,6 @@ if {$repair && $failing} {
     global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5 -verbose
     repair_timing -setup_margin 0 -hold_margin 5 -verbose
-
-    # Keep a site free on each side of every new cell. A new cell set against a neighbour can take
-    # a pin's only access point, and rerouting stopped on such a pin although its net had been
-    # ripped up (DRT-1231 at u_drain/fifo_gen[0].entry[225] D, run signoff-4).
-    set new_cells {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} { lappend new_cells [$inst getName] }
-    }
-    puts "[llength $new_cells] new cells padded by a site on each side"
-    if {[llength $new_cells]} {
-        set_placement_padding -instances [lmap name $new_cells {sta::find_instance $name}] -left 1 -right 1
-    }
     detailed_placement
 
     # Destroy the wires of every net on a new, resized or moved cell, and on the cells beside

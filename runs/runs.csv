@@ -39,3 +39,4 @@ signoff-3,9720eb2,cdep_top,route,,,,,,,,
 signoff-4,f008450,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
 signoff-4,f008450,cdep_top,signoff,19123,0.0030,0.0,-0.0035,0,0,2824,86.1
 top-portskew-1,8a47a0a,cdep_top,cts,,,,,,,,
+top-eco-1,f008450,cdep_top,eco,,0.0032,0.0,-0.0011,0,,,

@@ -24,7 +24,9 @@ So the stop does not come from a new neighbour of that flop. Its cause was
 not found in the time the run had. The partition has had its repair off for
 the same error since tile-final-2.
 
-The top's repair is now off as well (f008450). The routed database goes to
+The top's repair is now off as well (f008450). The padding was taken out
+again after the release run, since it did not prevent the stop and no
+level runs the repair. The routed database goes to
 finishing as read, with the flow's own figures of setup +3.2 ps and hold
 -1.1 ps against its margins. What sign-off makes of it is in
 runs/signoff-4.rst.
