@@ -54,7 +54,7 @@ dict for {name pin} $registers {
 puts [format "%d port registers of clk, mean arrival %.1f ps, worst skew %.1f ps" \
     [dict size $registers] [expr {$mean * 1e12}] [expr {$worst * 1e12}]]
 
-# Move late registers one buffer up, and delay early ones by a stage
+# Move late registers up their branch, and delay early ones by a stage
 set moves 0
 dict for {name pin} $registers {
     if {$moves >= $most_moves} break
@@ -63,15 +63,36 @@ dict for {name pin} $registers {
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
     if {$arrival > $mean + $skew_window} {
-        set driver [clock_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set upper [[$driver findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper
-        update_timing
-        if {[register_arrival $pin] < $mean - $skew_window} {
+        set before [expr {$arrival - $mean}]
+        set climbed 0
+        while {[register_arrival $pin] > $mean + $skew_window && $climbed < 3} {
+            set driver [clock_driver [$clock_pin getNet]]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            $clock_pin disconnect
+            $clock_pin connect [[$driver findITerm A] getNet]
+            update_timing
+            incr climbed
+        }
+        if {$climbed == 0} continue
+
+        # Give a register that the move left too early delay stages back. A drain FIFO entry
+        # below its delayed gate sat 65 ps late, and too early one buffer up (run signoff-4).
+        set stem port_skew_[regsub -all {[^A-Za-z0-9_]} $name _]
+        set stages {}
+        while {[register_arrival $pin] < $mean - $skew_window && [llength $stages] < 4} {
+            lappend stages [add_stage [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L [box_center [$inst getBBox]] ${stem}_[llength $stages]]
+            update_timing
+        }
+
+        # Keep the move only where it brought the register nearer the mean
+        if {abs([register_arrival $pin] - $mean) >= $before} {
             $clock_pin disconnect
             $clock_pin connect $net
+            foreach stage [lreverse $stages] {
+                set output [[$stage findITerm Y] getNet]
+                odb::dbInst_destroy $stage
+                odb::dbNet_destroy $output
+            }
             update_timing
             continue
         }
