@@ -7,8 +7,16 @@
 # the mean at the placement estimate. The estimate reads wider than the routed tree (65.5 ps
 # for that entry at the tree's estimate, 49.7 ps routed), and most of the drain's output
 # registers sit near +29 ps, where moving them would only add to the tree.
+#
+# Early registers get a narrower window. In run signoff-4 the router's stream counters under
+# clkbuf_leaf_20_core_clock_regs lay inside 35 ps at this step, 42.8 ps early at the tree's end
+# after the later repair and legalization, and 64.6 ps early routed at SS: the bulk of the
+# registers sit under slower routed leaves, so the mean moves about 30 ps later than such a group
+# from here to the routed tree, while the drain's late entries came 18 ps nearer it. So a register
+# more than 12 ps early gets delay stages here.
 set skew_window 35e-12
-set most_moves 64
+set early_window 12e-12
+set most_moves 160
 
 # Find the core clock's registers at the ports from the timed paths through them, leaving out
 # the clocks and the test controls
@@ -79,7 +87,7 @@ dict for {name pin} $registers {
         # below its delayed gate sat 65 ps late, and too early one buffer up (run signoff-4).
         set stem port_skew_[regsub -all {[^A-Za-z0-9_]} $name _]
         set stages {}
-        while {[register_arrival $pin] < $mean - $skew_window && [llength $stages] < 4} {
+        while {[register_arrival $pin] < $mean - $early_window && [llength $stages] < 4} {
             lappend stages [add_stage [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L [box_center [$inst getBBox]] ${stem}_[llength $stages]]
             update_timing
         }
@@ -97,10 +105,10 @@ dict for {name pin} $registers {
             continue
         }
         incr moves
-    } elseif {$arrival < $mean - $skew_window} {
+    } elseif {$arrival < $mean - $early_window} {
         set stem port_skew_[regsub -all {[^A-Za-z0-9_]} $name _]
         set stages 0
-        while {[register_arrival $pin] < $mean - $skew_window && $stages < 4} {
+        while {[register_arrival $pin] < $mean - $early_window && $stages < 4} {
             add_stage [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L [box_center [$inst getBBox]] ${stem}_$stages
             incr stages
             update_timing
