@@ -21,13 +21,22 @@ foreach name {VDD VSS} {
 # Bumps on the pitch grid, VDD and VSS alternating, each fed on the straps under its pad at five
 # points along the pad's height, since the pad joins each strap over that length. One point a
 # strap at the bump's centre crowds the bump's whole current into it.
+#
+# The array is centred on the outline and holds every column and row whose pads lie inside it.
+# Run signoff-4 started it half a pitch from the origin, which left 48.6 um between the last
+# column and the east edge, and the top's worst drop sat in the east corners (runs/top-ir-1.rst).
 set sources {VDD {} VSS {}}
-set columns [expr {int([$die xMax] / double($dbu) / $pitch)}]
-set rows [expr {int([$die yMax] / double($dbu) / $pitch)}]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set pad $::env(CDEP_PAD)
+set columns [expr {int(($width - $pad) / $pitch) + 1}]
+set rows [expr {int(($height - $pad) / $pitch) + 1}]
+set x0 [expr {($width - ($columns - 1) * $pitch) / 2.0}]
+set y0 [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-        set x [expr {($column + 0.5) * $pitch}]
-        set y [expr {($row + 0.5) * $pitch}]
+        set x [expr {$x0 + $column * $pitch}]
+        set y [expr {$y0 + $row * $pitch}]
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set fed 0
         foreach strap [dict get $straps $net] {
