@@ -67,8 +67,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Its repair of hold to a 5 ps margin (4 hold buffers, 18 new cells) stopped twice in rerouting
 # with DRT-1231 at u_drain/fifo_gen[0].entry[225] D, the second time with the new cells padded
 export CDEP_ECO_REPAIR = 0
-# Shift-mode hold by slower flavours of the cells on the paths, which needs no rerouting
-export CDEP_ECO_TCL = $(LEVEL_DIR)/hold_eco.tcl
+# Setup, shift-mode hold and slew by cell flavours, which need no rerouting
+export CDEP_ECO_TCL = $(LEVEL_DIR)/vt_eco.tcl
 
 # Finishing
 export ADDITIONAL_GDS = $(CDEP_VIEWS)/../results/asap7/cdep_tile/base/6_final.gds

@@ -1,0 +1,172 @@
+# Routed timing by cell flavours
+
+# The routed repair that would buffer the last misses stops in rerouting (DRT-1231, see the ECO
+# section of the level's configuration). A faster or slower flavour of a cell has the same
+# footprint and pins, so this step moves cells by Vt (RVT, LVT, SLVT) on the routed database and
+# no wire changes. The ECO step has read the routed parasitics. Times are in ps, the
+# constraints' unit.
+#
+# 1. Functional setup: a cell on a path below 5 ps of setup moves one Vt faster where its hold
+#    in both modes has 20 ps of room. With the port-skew step's delay stages the drain's FIFO
+#    entries missed by 1.6 ps at the slow corner (their paths run over RVT and LVT cells).
+# 2. Shift-mode hold between the core's registers and the ring's: in shift mode scan_clk reaches
+#    the ring through a chain of BUFx2 (shift_balance.tcl) that ring_clk does not pass. Making
+#    stages of it faster moves the ring's registers earlier in shift mode only, which the paths
+#    from the core into the ring need (-1.07 ps at SS and -3.48 ps at TT in run signoff-4) and the
+#    paths from the ring out give. A stage changes while the core-to-ring side is below 10 ps
+#    and the ring-to-core side stays above it after the change. Then a cell on a data path still
+#    below 10 ps moves one Vt slower where its setup in both modes has 60 ps of room.
+# 3. Slew: the driver of a net over its limit moves one Vt faster (the partition's step).
+#
+# The flow times the slow and fast corners. Sign-off also times the typical one, where the
+# shift-mode misses read 2.4 ps below the slow corner, hence the 10 ps margin.
+set setup_target 5
+set setup_room 60
+set hold_target 10
+set hold_room 20
+set most_rounds 6
+
+# Shift mode: scan_clk reaches both trees through the clock muxes. The tree step's shift-mode
+# hold repair left its clock in the constraints, stopped by test_mode at 0; make one if not.
+if {[llength [get_clocks -quiet shift_hold]] == 0} {
+    create_clock -name shift_hold -period 10000 [get_ports scan_clk]
+    set_propagated_clock [get_clocks shift_hold]
+    set_clock_uncertainty -hold 8 [get_clocks shift_hold]
+    set_clock_groups -name shift_hold_eco -asynchronous -group [get_clocks shift_hold] -group [get_clocks {clk ring_clk}]
+}
+proc shift_mode {on} {
+    set_case_analysis $on [get_ports test_mode]
+    set_case_analysis $on [get_ports scan_en]
+}
+
+proc flavour {master way} {
+    set steps [expr {$way eq "slower" ? {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} : {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}}]
+    foreach {from to} $steps {
+        if {[regsub "${from}\$" $master $to name]} {
+            set new [[ord::get_db] findMaster $name]
+            if {$new ne "NULL" && [$new getWidth] == [[[ord::get_db] findMaster $master] getWidth]} { return $name }
+            return ""
+        }
+    }
+    return ""
+}
+
+set changed {}
+proc move {inst way} {
+    set master [[$inst getMaster] getName]
+    set to [flavour $master $way]
+    if {$to eq "" || ![$inst swapMaster [[ord::get_db] findMaster $to]]} { return 0 }
+    dict lappend ::changed [$inst getName] $master $to
+    return 1
+}
+
+# The standard cells on the data paths between registers below a slack, by their output pins.
+# A path's pins run from its endpoint back through its launching clock's tree, which stays
+# untouched. The ports' paths are left out: the tree step times the ring's inputs 60 ps inside
+# their shift-mode budget (shift_hold.tcl), and sign-off found no port among the misses.
+proc path_cells {side target} {
+    set cells {}
+    foreach end [find_timing_paths -from [all_registers] -path_delay $side -slack_max $target \
+                     -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_full_name [get_property $end startpoint]]
+        foreach pin [[$end path] pins] {
+            if {[get_full_name $pin] eq $start} break
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} continue
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            dict set cells [$inst getName] $pin
+        }
+    }
+    return $cells
+}
+
+proc worst {from to side} {
+    set ends [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} { return 1e30 }
+    return [get_property [lindex $ends 0] slack]
+}
+
+# The worst slack at a cell's output pin over both modes
+proc both_modes {cells property} {
+    set found {}
+    shift_mode 1
+    dict for {name pin} $cells { dict set found $name [get_property $pin $property] }
+    shift_mode 0
+    dict for {name pin} $cells { dict set found $name [expr {min([dict get $found $name], [get_property $pin $property])}] }
+    return $found
+}
+
+set block [ord::get_db_block]
+shift_mode 0
+set ring_pins [all_registers -clock ring_clk]
+set core_pins [all_registers -clock clk]
+set registers [all_registers]
+proc report_eco {when} {
+    shift_mode 0
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    shift_mode 1
+    set into [worst $::core_pins $::ring_pins min]
+    set out [worst $::ring_pins $::core_pins min]
+    set hold [worst $::registers $::registers min]
+    shift_mode 0
+    puts [format "%s: functional setup %.1f ps (all paths); shift-mode hold core to ring %.1f ps, ring to core %.1f ps, between all registers %.1f ps" \
+        $when $setup $into $out $hold]
+}
+report_eco "before the flavour changes"
+
+# 1. Functional setup
+for {set round 0} {$round < $most_rounds} {incr round} {
+    shift_mode 0
+    set cells [path_cells max $setup_target]
+    if {[dict size $cells] == 0} break
+    set room [both_modes $cells slack_min]
+    set moved 0
+    dict for {name pin} $cells {
+        if {[dict get $room $name] >= $hold_room} { incr moved [move [$block findInst $name] faster] }
+    }
+    if {$moved == 0} break
+}
+report_eco "after functional setup"
+
+# 2. Shift-mode hold: the ring's scan_clk leg, then the data paths
+set stages {}
+foreach inst [$block getInsts] {
+    if {[string match shift_balance_* [$inst getName]]} { lappend stages [$inst getName] }
+}
+set stages [lsort -dictionary $stages]
+shift_mode 1
+foreach name $stages {
+    set into [worst $core_pins $ring_pins min]
+    if {$into >= $hold_target} break
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![move $inst faster]} continue
+    if {[worst $ring_pins $core_pins min] < $hold_target || [worst $core_pins $ring_pins min] <= $into} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict unset changed $name
+        break
+    }
+}
+for {set round 0} {$round < $most_rounds} {incr round} {
+    shift_mode 1
+    set cells [path_cells min $hold_target]
+    if {[dict size $cells] == 0} break
+    set room [both_modes $cells slack_max]
+    set moved 0
+    dict for {name pin} $cells {
+        if {[dict get $room $name] >= $setup_room} { incr moved [move [$block findInst $name] slower] }
+    }
+    if {$moved == 0} break
+}
+shift_mode 0
+report_eco "after shift-mode hold"
+
+# 3. Slew, with the partition's step
+set swapped {}
+source [file join [file dirname [info script]] .. cdep_tile slew_eco.tcl]
+
+dict for {name change} $changed { puts "flavour: $name [lindex $change 0] to [lindex $change end]" }
+report_eco "after the flavour changes"
+utl::info FLW 984 "[dict size $changed] cells changed flavour"
