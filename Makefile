@@ -147,7 +147,7 @@ $(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/route.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_top/vt_eco.tcl flow/cdep_tile/slew_eco.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_top/vt_eco.tcl flow/cdep_top/port_registers.tcl flow/cdep_tile/slew_eco.tcl
 
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/finish.tcl flow/cdep_top/layer_rc.tcl flow/cdep_top/rails.tcl \

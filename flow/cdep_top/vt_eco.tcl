@@ -16,7 +16,8 @@
 #    paths from the ring out give. A stage changes while the core-to-ring side is below 10 ps
 #    and the ring-to-core side stays above it after the change. Then a cell on a data path still
 #    below 10 ps moves one Vt slower where its setup in both modes has 60 ps of room.
-# 3. Slew: the driver of a net over its limit moves one Vt faster (the partition's step).
+# 3. Slew: the driver of a net over its limit moves one Vt faster (the partition's step), after
+#    step 4 below.
 #
 # The flow times the slow and fast corners. Sign-off also times the typical one, where the
 # shift-mode misses read 2.4 ps below the slow corner, hence the 10 ps margin.
@@ -162,6 +163,60 @@ for {set round 0} {$round < $most_rounds} {incr round} {
 }
 shift_mode 0
 report_eco "after shift-mode hold"
+
+# 4. Port-register skew: a register that the port-skew step gave delay stages of its own and that
+#    still arrives more than 12 ps before the port registers' mean, the tree step's window, gets
+#    those stages one Vt slower, one at a time, while functional setup and hold stay as they were
+#    or above zero. On the routed database of run top-fix-1 this view put the router's stream
+#    counters 18.0 ps before a mean of 643.5 ps, where sign-off put them 47.7 ps before its mean
+#    of 673.2 ps at SS (against 47.15): the same arrival, with sign-off's mean 30 ps later.
+if {![namespace exists ::clock_arrival]} { source /opt/signoff/sdc.tcl }
+source [file join [file dirname [info script]] port_registers.tcl]
+proc port_spread {registers mean} {
+    set low 0.0
+    set high 0.0
+    dict for {name pin} $registers {
+        set offset [expr {[register_arrival $pin] - $mean}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+    }
+    return [format "%.1f ps to %+.1f ps" [expr {$low * 1e12}] [expr {$high * 1e12}]]
+}
+set port_early 12e-12
+shift_mode 0
+sta::worst_slack_cmd max
+set port_list [port_registers]
+set port_center [port_mean $port_list]
+puts "port registers: [dict size $port_list], mean [format %.1f [expr {$port_center * 1e12}]] ps, spread [port_spread $port_list $port_center]"
+dict for {name pin} $port_list {
+    if {[register_arrival $pin] >= $port_center - $port_early} continue
+    set stages {}
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match port_skew_* [$driver getName]]} break
+        lappend stages $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    foreach stage $stages {
+        sta::worst_slack_cmd max
+        if {[register_arrival $pin] >= $port_center - $port_early} break
+        set setup [sta::worst_slack_cmd max]
+        set hold [sta::worst_slack_cmd min]
+        set master [[$stage getMaster] getName]
+        if {![move $stage slower]} continue
+        if {[sta::worst_slack_cmd max] < min(0.0, $setup) || [sta::worst_slack_cmd min] < min(0.0, $hold)} {
+            $stage swapMaster [[ord::get_db] findMaster $master]
+            dict unset changed [$stage getName]
+        }
+    }
+}
+sta::worst_slack_cmd max
+set port_center [port_mean $port_list]
+puts "port registers after: mean [format %.1f [expr {$port_center * 1e12}]] ps, spread [port_spread $port_list $port_center]"
 
 # 3. Slew, with the partition's step
 set swapped {}

@@ -1,0 +1,42 @@
+# Port registers of the core clock and their mean arrival
+
+# The same procedures as in port_skew.tcl, which the tree step runs; this copy serves the ECO
+# step, so that the tree's database need not be rebuilt for a change of the ECO alone.
+proc register_arrival {pin} {
+    dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
+}
+
+# Find the core clock's registers at the ports from the timed paths through them, leaving out
+# the clocks and the test controls
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+    }
+    set pins {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$end pin]
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [get_property $end startpoint]
+    }
+    set found {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set sta_pin [sta::find_pin [$clock_pin getName]]
+        if {![dict exists [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk]} continue
+        dict set found [$inst getName] $sta_pin
+    }
+    return $found
+}
+
+proc port_mean {registers} {
+    set sum 0.0
+    dict for {name pin} $registers { set sum [expr {$sum + [register_arrival $pin]}] }
+    return [expr {$sum / [dict size $registers]}]
+}
+
