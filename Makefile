@@ -123,7 +123,7 @@ $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/cdep_top/bumps.tcl flow/scan_swap.tcl
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl flow/cdep_top/repeat.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.stamp
 	rm -f $(TOP_RESULTS)/1_*

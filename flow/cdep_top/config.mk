@@ -47,6 +47,9 @@ export PLACE_DENSITY = 0.60
 # that repair had passed on their estimates with the shared 15%
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
+# Then repeat wires longer than 120 um (repeat.tcl): the longest chain input ran 365 um on one buffer
+export CDEP_MAX_WIRE_LENGTH = 120
+export POST_RESIZE_TCL = $(LEVEL_DIR)/repeat.tcl
 
 # Clock tree
 export CDEP_MACRO_CLOCK_PINS = clk
