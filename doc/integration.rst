@@ -104,21 +104,24 @@ another order, change the list there and the layout follows.
 Supplies and bumps
 ------------------
 
-``VDD`` and ``VSS`` enter through 40 bumps on a 50 um grid with 16 um pads,
-centred at x = 25 to 375 um and y = 25 to 225 um and alternating between the
-nets. Each bump lands on the M9 straps of its net under its pad. M8 and M9
-carry 2.0 um straps on a 6.0 um pitch over the whole outline, a third of
-each layer for each net.
+``VDD`` and ``VSS`` enter through 45 bumps (23 VDD, 22 VSS) on a 50 um grid
+with 16 um pads. The grid is centred on the outline and holds every column
+and row whose pad fits inside it: nine columns at x = 11.82 to 411.82 um
+and five rows at y = 25.96 to 225.96 um, the nets alternating. Each bump
+lands on the M9 straps of its net under its pad. M8 and M9 carry 2.0 um
+straps on a 6.0 um pitch over the whole outline, a third of each layer for
+each net. Release 1.0 (run signoff-5) still has the earlier array of 40
+bumps at x = 25 to 375 um and y = 25 to 225 um; see the release note.
 
-=========  =====  =====  =====  =====  =====  =====  =====  =====
-y \\ x     25     75     125    175    225    275    325    375
-=========  =====  =====  =====  =====  =====  =====  =====  =====
-225        VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-175        VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-125        VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-75         VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-25         VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-=========  =====  =====  =====  =====  =====  =====  =====  =====
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+y \\ x   11.82   61.82   111.82  161.82  211.82  261.82  311.82  361.82  411.82
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+225.96   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+175.96   VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+125.96   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+75.96    VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+25.96    VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 The feed points on the straps under the pads, five along each pad's height,
 are in signoff/cdep_top.power.toml, which the flow writes with the power grid

@@ -1,33 +1,32 @@
 Release 1.0
 ===========
 
-Release 1.0 of the deposition block is commit f008450, built by run
-signoff-4. The partition ``cdep_tile`` is signed off. The top
+Release 1.0 of the deposition block is commit 7a4e91e, built by run
+signoff-5: one ``make signoff`` in a clean clone with an empty ``build/``,
+without a restart. The partition ``cdep_tile`` is signed off. The top
 ``cdep_top`` is not: it is routed to GDS and its views are handed off, but
 sign-off fails on three classes listed below. Chip integration can use the
 views for floorplanning, timing and power budgets. They are not final.
 
+The design of 7a4e91e is that of run signoff-4 (f008450): the commits
+between changed only documents and the ECO script's text, with the top's
+repair off, and signoff-5 reproduced signoff-4's databases and figures.
+The closure work after the release (commits from c964d96 to c5842d4) closes
+the top's shift-mode hold, port-register skew and flat timing on a rebuilt
+top, but has not been through a clean ``make signoff``; see "After the
+release" below and the README.
+
 The run
 -------
 
-``make signoff`` ran in a clean clone with an empty ``build/``, at 8 flow
-threads with sign-off at ``-j 4``, from 18:50 UTC. It started at 278d728
-and was started again three times in the same build folder, each time
-after a commit that changed only the top's ECO step or its settings:
-bf16df6 and f008450, with the port-skew change of 8a47a0a taken back in
-5295e83. Stages whose inputs had not changed were reused by their content
-stamps. The partition was built to GDS once, and its ECO step, finishing
-and views ran a second time after the ECO script changed (its repair is off,
-so the routed database went through as read and sign-off found the same
-figures). The top ran from synthesis to detailed route once and its ECO
-step three times. ``signoff run --release`` ran at both levels on the
-final databases, beside the top's ``--record`` run. See runs/signoff-4.rst
-for the stage times.
-
-The run took about 5 hours from its start to the end of the own checks,
-about 4 hours without its two stopped ECO attempts. The partition's build
-took 76 minutes, the top's stages to detailed route 62 minutes, and the
-top's sign-off 70 minutes, 68 of them in DRC.
+``make signoff`` ran in a clone of 7a4e91e at 8 flow threads with sign-off
+at ``-j 4``, from 00:47 to 04:02 UTC on 24 December 2026: 3 h 15 min of
+wall time. The partition's build took 57.0 minutes (detailed route 38.2),
+the top's 56.2 minutes (detailed route 36.7), the partition's sign-off 18.4
+minutes beside the top's build, and the top's sign-off 54.0 minutes. The
+own checks followed. ``signoff run --release`` ran afterwards at both
+levels on the same databases, each into a folder of its own. See
+runs/signoff-5.rst for the stage times.
 
 Verdicts
 --------
@@ -36,21 +35,18 @@ Verdicts
 Level      ``signoff run --record``                     ``signoff run --release``
 =========  ===========================================  ===========================================
 cdep_tile  SIGNOFF PASS, 28 checks                      SIGNOFF PASS, 29 checks
-cdep_top   SIGNOFF FAIL: slack, clocks, levels          SIGNOFF FAIL: ir, slack, clocks, record
+cdep_top   SIGNOFF OPEN: ir, slack, clocks (pending)    SIGNOFF FAIL: ir, slack, clocks
 =========  ===========================================  ===========================================
 
-The top's ``--record`` run failed levels because the restarted ``make`` was
-running the partition's sign-off again while it read it. A separate
-``signoff run --only levels`` passed afterwards, and so did levels in the
-release run. The same cause left the top's power without the partitions
-(17.79 mW) in runs/signoff.csv, so the release run failed record against
-its own 482.76 mW. The release run's figures are the ones given.
+The ``--record`` run reports the top as OPEN because every miss stands in
+signoff/pending; ``--release`` admits no pending row and fails the same
+three checks. Levels and record passed at both levels.
 
 Own checks
 ----------
 
 =====================  ============================================================
-Check                  Result (run signoff-4)
+Check                  Result (run signoff-5, inside ``make signoff``)
 =====================  ============================================================
 scan-shift (both)      PASS at the partition and the top
 four-state             PASS
@@ -62,21 +58,17 @@ utilization            PASS: partition 52.2%, widest plain channel 8.04 um, spin
                        44.55 um
 bank-assert            PASS
 top-ir                 FAIL: VDD 5.97%, VSS 4.16% against 1.4% (estimate)
-mbist-netlist          PASS: clean run, and both injected faults reported
-                       (runs/mbist-netlist-1.rst)
+mbist-netlist          PASS: clean run BIST_RESULT 0x8000, and both injected faults
+                       reported, 0x8018 (u_tile3 and the seam buffers)
 =====================  ============================================================
 
-The checks ran at ``make -j 4`` in the same build folder after the
-sign-off runs, instead of one after another in ``make signoff``, to land
-the release in time.
+Open items of the release
+-------------------------
 
-Open items
-----------
-
-Each stands in signoff/pending with its figure and cause.
+Each stood in signoff/pending at 7a4e91e with its figure and cause.
 
 ==============================  ==========================================  =============================================
-Item                            Figure (signoff-4)                          Cause
+Item                            Figure (signoff-5)                          Cause
 ==============================  ==========================================  =============================================
 Top hold in shift mode          -1.07 ps at SS (1 endpoint), -3.48 ps at    core tree into the ring's at
                                 TT (4)                                      u_ring/dropped[3]; the routed repair is off
@@ -85,13 +77,26 @@ Top port-register skew          64.6 ps at SS, 49.5 ps at TT against 47.15  the 
                                                                             on one leaf; the port-skew step runs before
                                                                             the repair that moves them
 Top IR drop                     2.81% VDD, 2.88% VSS against 1.4%           sign-off draws each partition's current at
-                                (sign-off); own check above 1.4% too        one node ('tool:' row); the current per bump
+                                (sign-off); own check 5.97% / 4.16%         one node ('tool:' row); the current per bump
                                                                             at the 50 um bump pitch and the banks'
                                                                             distance from the bumps set the drop
-Flat timing                     func setup -67 ps at SS, shift hold         a long top wire into u_tile3's scan input and
-                                -1 ps at SS                                 the partition's port hold buffer; shift hold
+Flat timing                     func setup -67 ps at SS, shift hold         a 365 um top wire on one buffer into u_tile3's
+                                -1 ps at SS                                 chain input at the east edge; shift hold
                                                                             as above
 ==============================  ==========================================  =============================================
+
+After the release
+-----------------
+
+The commits after the release rebuild the top with four changes, judged in
+run top-fix-2 (commit c5842d4, runs/top-fix-2.rst): the port-skew step's
+narrower early window, a long-wire repeater step at placement, an ECO step
+that changes cell flavours on the routed database, and the bump array
+centred on the outline. Sign-off of that top passes every check but IR
+drop (and record, which compares with this release's figures), flat timing
+passes, and the own IR check reads 3.13% VDD and 3.68% VSS. It is not a
+release: its run reused the release's partition and is not a clean
+``make signoff``.
 
 Not run
 -------
@@ -110,6 +115,6 @@ Not run
 Views
 -----
 
-``make handoff RUN=signoff-4`` collected 26 files from the run's routed
-databases (runs/handoff-signoff-4.csv, written by the hand-off's manifest
+``make handoff RUN=signoff-5`` collected 26 files from the run's routed
+databases (runs/handoff-signoff-5.csv, written by the hand-off's manifest
 step with each file's checksum). The integration notes say how to use them.

@@ -546,7 +546,8 @@ between the columns, the top's die is 423.63 x 251.91 um (106,717 um2).
 
 Power enters through VDD and VSS bumps on a 50 um grid, the two nets
 alternating, each bump a 16 um pad that feeds every M9 strap of its net
-beneath it. M8 and M9 straps cover the outline at 2.0 um on a 6.0 um pitch
+beneath it. The grid is centred on the outline and holds every column and
+row whose pad fits: 9 x 5 bumps on the top's die, 23 of VDD and 22 of VSS. M8 and M9 straps cover the outline at 2.0 um on a 6.0 um pitch
 for each net, the widest that M8 allows with 1.0 um of spacing, so that each
 net has a third of both layers. No signal routes above M7 at the top. The M8
 straps cross each partition's M7 supply pins (0.544 um, a VDD and a VSS
@@ -562,11 +563,13 @@ register-file model also carries power of its own (1.345 pJ per edge on each
 clock and 129 uW of leakage, about 5.9 mW at 1.06 GHz), to which sign-off
 adds the 1.8 mW, so every drop figure is conservative.
 
-At about 482 mW the top draws 689 mA a net, 34 mA for each of its 20 bumps
-a net. The partition meets its share (0.681% in run signoff-4). The top does
-not: with each partition's current drawn at its own pin joints, most of it
-enters beside the banks at the die's north and south edges, and the drop
-there is 4 to 6%. Cuts beyond about 100 a joint and wider straps than M8
+At about 483 mW the top draws 690 mA a net, about 30 mA for each of its
+23 VDD and 22 VSS bumps. The partition meets its share (0.681% in run
+signoff-5). The top does not: with each partition's current drawn at its
+own pin joints, most of it enters beside the banks at the die's north and
+south edges, and the drop there is 3.1% on VDD and 3.7% on VSS (own check,
+run top-fix-2; 6.0% and 4.2% with the earlier 8 x 5 array that started at
+the origin). Cuts beyond about 100 a joint and wider straps than M8
 allows change little; the current per bump and the distance from the banks
 to same-net bumps set the drop. About 6 mA a bump (a 22 um pitch) or banks
 turned to face the spine with a 30 um pitch would meet 1.4% (run record top-ir-1).

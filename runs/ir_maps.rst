@@ -2,7 +2,8 @@ Static drop maps
 ================
 
 The maps show the static drop at the peak workload's power for each supply
-net, from the routed databases of run signoff-4 (commit f008450): the
+net, from the routed databases of run signoff-4 (commit f008450), which run
+signoff-5 (release 1.0, commit 7a4e91e) rebuilt with the same figures: the
 partition's ``6_final.odb`` (207.792 x 103.68 um) and the top's
 ``6_final.odb`` (423.63 x 251.91 um). ``make ir-maps`` draws them with
 ``scripts/ir_map.py``. White boxes are the die and the macros of the level

@@ -31,7 +31,7 @@ cdep_top,exceptions,12
 cdep_top,hold_slack_ns,-0.003476
 cdep_top,max_delays_ns,0.943
 cdep_top,period_ns,0.943
-cdep_top,power_mw,17.79
+cdep_top,power_mw,482.765
 cdep_top,setup_slack_ns,0.003011
 cdep_top,synth_cells,15045
 cdep_top,timed_endpoints,16722

@@ -64,3 +64,37 @@ its tree, which the release run could not take in time, so it was taken
 back for that run (5295e83). The router's early group is not addressed by
 either step. The routed release run found it 64.6 ps early at SS, the
 worst of 11 port registers over 47.15 ps (run signoff-4).
+
+Third step (b674495, c964d96, 867c7ce): routed and signed off
+--------------------------------------------------------------
+
+The second step was restored (c964d96), and an early register now gets
+delay stages when it is more than 12 ps early instead of 35 ps (b674495).
+The closure run top-fix-1 rebuilt the top from synthesis over the
+partition of run signoff-5. At the step::
+
+   689 port registers of clk, mean arrival 648.1 ps, worst skew 90.8 ps
+   port skew: 18 registers moved, mean arrival 648.0 ps, worst skew 33.8 ps
+
+At the tree's end (placement estimate, the same read-out on the tree
+databases of signoff-5 and top-fix-1)::
+
+   signoff-5    -43.0 ps  u_router/stream_gen[0].count[0]  ...  +67.6 ps  u_drain/fifo_gen[0].entry[132]
+   top-fix-1    -22.1 ps  u_router/stream_gen[1].count[1]  ...  +42.2 ps  u_drain/fifo_gen[0].entry[132]
+
+Sign-off of the routed top-fix-1 read 47.74 ps at SS on 5 of 688 port
+registers, worst u_router/ptcl1_ready at 625.5 ps against a mean of
+673.2 ps. The flow's routed view put the same group 18.0 ps before a mean
+of 643.5 ps: the group's arrival agrees, and sign-off's mean sits 30 ps
+later. So the ECO step (867c7ce, runs/top-eco-2.rst) gives the port-skew
+step's own stages one Vt slower where a register is still more than 12 ps
+early in that view: on top-fix-1's routed database the router's nine stages
+went from LVT to RVT and the early end from -18.0 to -12.3 ps.
+
+The run that decided the class is top-fix-2 (c5842d4, the top rebuilt
+from placement with the long-wire repeaters of runs/top-flat-1.rst). Its
+ECO step found the early end at -21.2 ps in the flow's view and changed no
+stage (the cause was not read out: either those registers had no stage of
+their own or the setup and hold guard took each change back). Sign-off read
+the port registers of clk within 25.5 ps at SS, 18.3 ps at TT and 15.6 ps
+at FF, against 47.15 ps, with none over (runs/top-fix-2.rst).

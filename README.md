@@ -13,61 +13,65 @@ placed four times. The top `cdep_top` routes particles to the partitions,
 sums the seam nodes that neighbouring tiles share through four 256x64
 buffers, drains the grid and holds the ring and the clock-domain crossings.
 
-![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-4, commit f008450; make picture-top)](runs/cdep_top_layout.png)
+![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run top-fix-2, commit c5842d4; make picture-top)](runs/cdep_top_layout.png)
 
 ## Status
 
-Release 1.0 (doc/release.rst) is commit f008450, built by run signoff-4
-(`make signoff` in a clean clone, restarted twice after changes to the
-top's ECO step; runs/signoff-4.rst). The figures below come from that run
-and its `signoff run --release` at both levels.
+The design is **not signed off**: the top's static IR drop is above its
+share of the limit.
 
-- Partition `cdep_tile`: routed to GDS, **SIGNOFF PASS** (28 checks, and
-  29 with `--release`).
-- Top `cdep_top`: routed to GDS with the four partitions, **not signed
-  off** (SIGNOFF FAIL). Open: hold in shift mode (-1.07 ps at SS on one
-  endpoint, -3.48 ps at TT on four, core into ring), port-register skew
-  (64.6 ps at SS against 47.15, the router's stream counters early), and
-  IR drop (2.81% VDD / 2.88% VSS in sign-off's model, which draws each
-  partition's current at one node; above 1.4% in the own check top-ir as
-  well). The routed repair that would take the hold misses is off at both
-  levels, since its rerouting stops with DRT-1231 (runs/top-eco-1.rst).
-  Each miss stands in signoff/pending with its cause.
+- Partition `cdep_tile`: routed to GDS, **SIGNOFF PASS** (28 checks with
+  `--record`, 29 with `--release`, run signoff-5).
+- Top `cdep_top` at this commit: routed to GDS with the four partitions;
+  sign-off passes every check but IR drop (open, and record, which compares
+  with the release run's figures in runs/signoff.csv): run top-fix-2,
+  commit c5842d4 (runs/top-fix-2.rst). The IR drop is 2.54% VDD / 2.85% VSS
+  against 1.4% in sign-off's model, which draws each partition's current at
+  one node ('tool:' row in signoff/pending), and above 1.4% in the own check
+  top-ir as well. Three attempts on the grid and bumps are recorded in
+  runs/top-ir-1.rst; what remains is a floorplan or package change.
+- Run top-fix-2 rebuilt the top from its placement over the partition of
+  run signoff-5 in a checkout of this commit's flow. It is not a clean
+  `make signoff`: that was last run for release 1.0.
+- Release 1.0 (doc/release.rst) is commit 7a4e91e, built by run signoff-5,
+  one uninterrupted `make signoff` in a clean clone (3 h 15 min;
+  runs/signoff-5.rst). Its top fails sign-off on IR drop, shift-mode hold
+  (-1.07 ps SS, -3.48 ps TT) and port-register skew (64.6 ps SS), and flat
+  timing fails (-67 ps); the commits after it close those three.
 - RTL frozen at the commit recorded in doc/design_review.rst, section RTL
-  freeze.
-- Own checks of run signoff-4: scan shift at both levels, four-state, bank
-  assertion, SLVT share, utilization and channels, and mbist-netlist PASS;
-  flat timing FAIL (func setup -67 ps at SS into a partition chain input,
-  shift hold -1 ps); top-ir FAIL (5.97% / 4.16%).
+  freeze; nothing in the RTL changed since.
+- Own checks: scan shift at both levels, four-state, bank assertion, SLVT
+  share, utilization and channels, flat timing and mbist-netlist PASS;
+  top-ir FAIL (VDD 3.13%, VSS 3.68% against 1.4%, estimate). The partition's, four-state's and the bank
+  assertion's come from run signoff-5 (their inputs did not change), the
+  top's from run top-fix-2.
 
 Sign-off is the installed command `signoff`; only SIGNOFF PASS at every
 level signs the design off. The project's own checks are in scripts/ and
 run by `make` targets of checks.mk.
 
-| Target (Requirements, section 4) | Partition | Top |
-|---|---|---|
-| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.7 ps SS, +183.1 TT, +228.3 FF; shift +5.72 ns | func +3.0 ps SS, +118.5 TT, +163.0 FF; shift +0.886 ns |
-| Hold, 8 ps, also at FF | func +18.5 ps SS, +12.8 TT, +6.7 FF | func +28.4 ps SS, +15.0 TT, +3.8 FF; shift -1.07 ps SS, -3.48 ps TT, +2.2 ps FF (open) |
-| Flat timing across the hierarchy | -- | func setup -67 ps SS; shift hold -1 ps SS; FF passes (open) |
-| SLVT at most 28% of cells | 23.6% (`make slvt-share`) | 13.8%; 22.8% over the block |
-| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.1% with the partitions |
-| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 19,123 placed, 194,029 with the partitions |
-| Top plain channels at most 12 um, spine | -- | 8.04 um channel, spine 44.55 um (`make utilization`) |
-| Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations |
-| DRC, LVS | 0 (34,668 stock markers not judged), pass | 0 (238,772 stock markers not judged), pass |
-| Port-register skew, 5% of the period | 15.1 ps | 64.6 ps SS, 49.5 ps TT, 39.0 ps FF against 47.15 (open) |
-| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.681% (estimate) | 2.81% VDD / 2.88% VSS in sign-off's model; 5.97% / 4.16% own check (estimate, open) |
-| Power at the workload | 116.2 mW (estimate) | 482.8 mW with the partitions (estimate) |
-| Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same |
-| Sustained rate | -- | 2,000 particles per 1,000 cycles |
-| Memory BIST on the final netlist | -- | clean run and injected faults reported (`make mbist-netlist`) |
+| Target (Requirements, section 4) | Partition (signoff-5) | Top at this commit (top-fix-2) | Top in release 1.0 (signoff-5) |
+|---|---|---|---|
+| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.7 ps SS, +183.1 TT, +228.3 FF; shift +5.72 ns | func +5.5 ps SS, +118.0 TT, +173.8 FF; shift +0.886 ns | func +3.0 ps SS; shift +0.886 ns |
+| Hold, 8 ps, also at FF | func +18.5 ps SS, +12.8 TT, +6.7 FF; shift the same | func +30.2 ps SS, +17.0 TT, +9.1 FF; shift +30.2 SS, +16.0 TT, +9.1 FF | func +3.8 ps FF; shift -1.07 ps SS, -3.48 TT (open) |
+| Flat timing across the hierarchy (`make flat-timing`) | -- | PASS: func setup +5 ps SS, hold +7 ps FF; shift passes | func setup -67 ps SS, shift hold -1 ps SS (open) |
+| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 12.9%; 22.6% over the block | 13.8%; 22.8% over the block |
+| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions | 86.1% |
+| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 20,486 placed | 19,123 placed |
+| Top plain channels at most 12 um, spine (`make utilization`) | -- | 8.04 um channel, spine 44.55 um | the same |
+| Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations | routed, 0 violations |
+| DRC, LVS | 0 (34,668 stock markers not judged), pass | 0 (240,376 stock markers not judged), pass | 0 (238,772), pass |
+| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | 25.5 ps SS, 18.3 TT, 15.6 FF | 64.6 ps SS, 49.5 TT (open) |
+| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.681% (estimate) | 2.54% VDD / 2.85% VSS in sign-off's model; 3.13% / 3.68% own check (estimate, open) | 2.81% / 2.88%; 5.97% / 4.16% own check (open) |
+| Power at the workload | 116.2 mW (estimate) | 483.0 mW with the partitions (estimate) | 482.8 mW |
+| Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same | same |
+| Sustained rate | -- | 2,000 particles per 1,000 cycles | same |
+| Memory BIST on the final netlist (`make mbist-netlist`) | -- | clean run 0x8000, injected faults 0x8018 reported | the same |
 
 Figures that rest on the typical-only SRAM views, and all power and IR
 figures, are estimates. Power and drop are also conservative, since the
 register-file model's own power (about 5.9 mW a macro) is counted on top
-of the specification's 1.8 mW. Run signoff-4 took about 5 hours at 8
-threads, about 4 without its two stopped ECO attempts, and did not go
-through at one commit (runs/signoff-4.rst).
+of the specification's 1.8 mW.
 
 ## Using the repository
 
@@ -83,15 +87,15 @@ scratch folder before you start.
 | `make unit-tests` | unit tests of the bank loop, the front end, the partition, the BIST and the top |
 | `make place-tile`, `make final-tile`, `make views-tile` | the partition through placement, to GDS, and its views for the top (a timing view a corner, each in a session of its own) |
 | `make place-top`, `make cts-top`, `make final-top` | the top through placement, its clock tree, and to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; about 3.5 hours, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 15 min in run signoff-5, outside CI |
 | `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC a mode for each level, with a checksummed manifest (doc/integration.rst) |
 | `make ir-maps`, `make picture-top` | the drop maps and the layout picture in runs/ |
 | `make checks` (or `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`, `slvt-share`, `utilization`, `bank-assert`) | the project's own checks |
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
 files by content, configuration files by section). Databases, netlists and
-reports stay under `build/`, which is never committed. The routed databases of run signoff-4 were built by `make signoff` in a clean
-clone of this repository (runs/signoff-4.rst).
+reports stay under `build/`, which is never committed. The routed databases of release 1.0 were built by `make signoff` in a clean
+clone of this repository (run signoff-5, runs/signoff-5.rst).
 
 ## Documents
 
