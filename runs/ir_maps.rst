@@ -52,3 +52,17 @@ VSS 4.16% (29.1 mV at the north-west corner of ``u_tile0``). The banks, and
 with them most of a partition's current, lie along the die's north and south
 edges, where the bumps are furthest apart, so this map is worse than
 sign-off's at the edges and corners.
+
+Top after the release, from top-ir's own network
+-------------------------------------------------
+
+.. image:: ir_cdep_top_fix2_own_VDD.png
+.. image:: ir_cdep_top_fix2_own_VSS.png
+
+``make top-ir`` on the routed top of run top-fix-2 (commit c5842d4), with
+the bump array centred on the outline (9 x 5 bumps), and the maps drawn by
+``scripts/ir_map.py --nodes`` from that solution: VDD 3.13% (21.90 mV at
+the south edge of ``u_tile3``), VSS 3.68% (25.75 mV at the north-east
+corner of ``u_tile2``), against 1.4% (estimates). The drop now peaks
+between same-net bumps, 100 um apart along each edge row, over the banks;
+runs/top-ir-1.rst gives the three attempts on the grid and the bumps.
