@@ -222,3 +222,35 @@ Changes after the freeze:
        cycles deep, so four reset cycles in a row clear it.
 
 The registers only feed assertions, so synthesis removes them.
+
+Implementation changes after release 1.0
+----------------------------------------
+
+No RTL changed after release 1.0. The top's flow changed as follows, each
+for a miss found in run signoff-5, and judged in run top-fix-2 (commit
+c5842d4). Nobody reviewed these changes beyond the runs that judged them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason and result
+   * - The port-skew step delays an early register from 12 ps before the
+       mean (was 35 ps), and climbs a late one up to three buffers
+       (flow/cdep_top/port_skew.tcl).
+     - The router's stream counters were 64.6 ps early at SS against
+       47.15 ps; 25.5 ps at SS after (runs/top-portskew-1.rst).
+   * - Wires longer than 120 um are repeated after the placement's repair
+       (flow/cdep_top/repeat.tcl).
+     - A chain input ran 365 um on one buffer; flat timing -67 ps, +5 ps
+       after (runs/top-flat-1.rst).
+   * - The ECO step changes cell flavours on the routed database:
+       functional setup, the ring's shift-mode clock chain, shift-mode
+       hold, the port-skew stages and slew (flow/cdep_top/vt_eco.tcl).
+     - The routed repair stops with DRT-1231; shift-mode hold -1.07 ps at
+       SS, +30.2 ps after (runs/top-eco-2.rst).
+   * - The bump array is centred on the outline and holds 9 x 5 bumps
+       (flow/cdep_top/bumps.tcl).
+     - The east corners were 48.6 um beyond the last column; own IR check
+       5.97% / 4.16% to 3.13% / 3.68%, still above 1.4%
+       (runs/top-ir-1.rst).
