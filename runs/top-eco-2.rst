@@ -52,4 +52,17 @@ the drain's setup paths became faster (two RVT hold buffers to LVT, within
 their hold room); place4026 became SLVT for its 320.67 ps slew. No cell
 became slower. The step took under a minute of the ECO step's 3 minutes.
 
-Sign-off's figures for this database are in runs/top-fix-1.rst.
+Sign-off of this database (top-fix-1) ran twice and was stopped both times
+after its timing checks, once for the port-skew change of 867c7ce and once
+when the top was rebuilt for flat timing. Before that change it read every
+slack item as passing (the shift-mode hold row in signoff/pending then had
+nothing under it) and port skew 47.74 ps at SS; after it, slack passed and
+clocks failed only on the pending port-skew row, which had nothing under it
+either. The run that decided the class is top-fix-2 (c5842d4), with the
+same step::
+
+   before the flavour changes: functional setup -8.2 ps (all paths); shift-mode hold core to ring 2.2 ps, ring to core 77.2 ps, between all registers 2.2 ps
+   after the flavour changes: functional setup 5.5 ps (all paths); shift-mode hold core to ring 10.6 ps, ring to core 70.1 ps, between all registers 10.0 ps
+
+and sign-off's shift-mode hold of +30.2 ps at SS, +16.0 ps at TT and
++9.1 ps at FF, functional setup +5.5 ps at SS (runs/top-fix-2.rst).
