@@ -40,7 +40,9 @@ cdep_top   SIGNOFF OPEN: ir, slack, clocks (pending)    SIGNOFF FAIL: ir, slack,
 
 The ``--record`` run reports the top as OPEN because every miss stands in
 signoff/pending; ``--release`` admits no pending row and fails the same
-three checks. Levels and record passed at both levels.
+three checks. Levels passed at the top in both runs; record passed in both
+release runs (a ``--record`` run writes its figures to runs/signoff.csv
+and does not compare them).
 
 Own checks
 ----------
