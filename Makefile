@@ -137,7 +137,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.o
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl \
-		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl flow/cdep_top/shift_balance.tcl flow/cdep_top/clock_sinks.tcl flow/cdep_top/port_skew.tcl flow/cdep_top/shift_hold.tcl \
+		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl flow/cdep_top/shift_balance.tcl flow/cdep_top/clock_sinks.tcl flow/cdep_top/port_skew.tcl flow/cdep_top/port_registers.tcl flow/cdep_top/shift_hold.tcl \
 		$(TILE_VIEWS)/cdep_tile.latency
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE

@@ -33,9 +33,7 @@ proc gates_above {gate} {
     return $count
 }
 
-proc register_arrival {pin} {
-    dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # Delay a gate's clock pin by one stage at a time while the caller's condition holds
 proc delay_gate {gate stem condition most} {
@@ -48,12 +46,6 @@ proc delay_gate {gate stem condition most} {
         update_timing
     }
     return $stages
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [register_arrival $pin]}] }
-    return [expr {$sum / [llength $pins]}]
 }
 
 # Group the core clock's registers by their gate

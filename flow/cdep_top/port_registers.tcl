@@ -1,9 +1,14 @@
-# Port registers of the core clock and their mean arrival
+# Core-clock arrivals at registers, and the registers at the ports
 
-# The same procedures as in port_skew.tcl, which the tree step runs; this copy serves the ECO
-# step, so that the tree's database need not be rebuilt for a change of the ECO alone.
+# Shared by the tree step (balance_gates.tcl, port_skew.tcl) and the ECO step (vt_eco.tcl).
 proc register_arrival {pin} {
     dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [register_arrival $pin]}] }
+    return [expr {$sum / [llength $pins]}]
 }
 
 # Find the core clock's registers at the ports from the timed paths through them, leaving out
@@ -35,8 +40,5 @@ proc port_registers {} {
 }
 
 proc port_mean {registers} {
-    set sum 0.0
-    dict for {name pin} $registers { set sum [expr {$sum + [register_arrival $pin]}] }
-    return [expr {$sum / [dict size $registers]}]
+    mean_arrival [dict values $registers]
 }
-

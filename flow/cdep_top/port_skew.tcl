@@ -18,39 +18,8 @@ set skew_window 35e-12
 set early_window 12e-12
 set most_moves 160
 
-# Find the core clock's registers at the ports from the timed paths through them, leaving out
-# the clocks and the test controls
-proc port_registers {} {
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
-    }
-    set pins {}
-    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend pins [$end pin]
-    }
-    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend pins [get_property $end startpoint]
-    }
-    set found {}
-    foreach pin $pins {
-        if {[$pin is_top_level_port]} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL"} continue
-        set sta_pin [sta::find_pin [$clock_pin getName]]
-        if {![dict exists [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk]} continue
-        dict set found [$inst getName] $sta_pin
-    }
-    return $found
-}
-
-proc port_mean {registers} {
-    set sum 0.0
-    dict for {name pin} $registers { set sum [expr {$sum + [register_arrival $pin]}] }
-    return [expr {$sum / [dict size $registers]}]
-}
+# The core clock's registers at the ports and their mean arrival
+source [file join [file dirname [info script]] port_registers.tcl]
 
 update_timing
 set registers [port_registers]

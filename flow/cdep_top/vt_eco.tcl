@@ -16,8 +16,8 @@
 #    paths from the ring out give. A stage changes while the core-to-ring side is below 10 ps
 #    and the ring-to-core side stays above it after the change. Then a cell on a data path still
 #    below 10 ps moves one Vt slower where its setup in both modes has 60 ps of room.
-# 3. Slew: the driver of a net over its limit moves one Vt faster (the partition's step), after
-#    step 4 below.
+# 3. Port-register skew, below.
+# 4. Slew: the driver of a net over its limit moves one Vt faster (the partition's step).
 #
 # The flow times the slow and fast corners. Sign-off also times the typical one, where the
 # shift-mode misses read 2.4 ps below the slow corner, hence the 10 ps margin.
@@ -117,18 +117,24 @@ proc report_eco {when} {
 }
 report_eco "before the flavour changes"
 
-# 1. Functional setup
-for {set round 0} {$round < $most_rounds} {incr round} {
-    shift_mode 0
-    set cells [path_cells max $setup_target]
-    if {[dict size $cells] == 0} break
-    set room [both_modes $cells slack_min]
-    set moved 0
-    dict for {name pin} $cells {
-        if {[dict get $room $name] >= $hold_room} { incr moved [move [$block findInst $name] faster] }
+# Move the cells on the paths of one side below a target one flavour a round, where the other
+# side has room in both modes, until no path is left below the target or no cell can move
+proc flavour_rounds {mode side target room_property room way} {
+    for {set round 0} {$round < $::most_rounds} {incr round} {
+        shift_mode $mode
+        set cells [path_cells $side $target]
+        if {[dict size $cells] == 0} break
+        set found [both_modes $cells $room_property]
+        set moved 0
+        dict for {name pin} $cells {
+            if {[dict get $found $name] >= $room} { incr moved [move [$::block findInst $name] $way] }
+        }
+        if {$moved == 0} break
     }
-    if {$moved == 0} break
 }
+
+# 1. Functional setup
+flavour_rounds 0 max $setup_target slack_min $hold_room faster
 report_eco "after functional setup"
 
 # 2. Shift-mode hold: the ring's scan_clk leg, then the data paths
@@ -150,21 +156,11 @@ foreach name $stages {
         break
     }
 }
-for {set round 0} {$round < $most_rounds} {incr round} {
-    shift_mode 1
-    set cells [path_cells min $hold_target]
-    if {[dict size $cells] == 0} break
-    set room [both_modes $cells slack_max]
-    set moved 0
-    dict for {name pin} $cells {
-        if {[dict get $room $name] >= $setup_room} { incr moved [move [$block findInst $name] slower] }
-    }
-    if {$moved == 0} break
-}
+flavour_rounds 1 min $hold_target slack_max $setup_room slower
 shift_mode 0
 report_eco "after shift-mode hold"
 
-# 4. Port-register skew: a register that the port-skew step gave delay stages of its own and that
+# 3. Port-register skew: a register that the port-skew step gave delay stages of its own and that
 #    still arrives more than 12 ps before the port registers' mean, the tree step's window, gets
 #    those stages one Vt slower, one at a time, while functional setup and hold stay as they were
 #    or above zero. On the routed database of run top-fix-1 this view put the router's stream
@@ -202,9 +198,8 @@ dict for {name pin} $port_list {
         set net [[$driver findITerm A] getNet]
     }
     foreach stage $stages {
-        sta::worst_slack_cmd max
-        if {[register_arrival $pin] >= $port_center - $port_early} break
         set setup [sta::worst_slack_cmd max]
+        if {[register_arrival $pin] >= $port_center - $port_early} break
         set hold [sta::worst_slack_cmd min]
         set master [[$stage getMaster] getName]
         if {![move $stage slower]} continue
@@ -218,7 +213,7 @@ sta::worst_slack_cmd max
 set port_center [port_mean $port_list]
 puts "port registers after: mean [format %.1f [expr {$port_center * 1e12}]] ps, spread [port_spread $port_list $port_center]"
 
-# 3. Slew, with the partition's step
+# 4. Slew, with the partition's step
 set swapped {}
 source [file join [file dirname [info script]] .. cdep_tile slew_eco.tcl]
 
