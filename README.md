@@ -31,8 +31,10 @@ share of the limit.
   top-ir as well. Three attempts on the grid and bumps are recorded in
   runs/top-ir-1.rst; what remains is a floorplan or package change.
 - Run top-fix-2 rebuilt the top from its placement over the partition of
-  run signoff-5 in a checkout of c5842d4's flow (the commits after it change
-  only documents and records). It is not a clean
+  run signoff-5 in a checkout of c5842d4's flow. The commits after it change documents
+  and records, and 10293bd shares the tree and ECO steps' helpers without a
+  change in behaviour (on top-fix-2's inputs the tree database and the
+  routed database are byte for byte the same). It is not a clean
   `make signoff`: that was last run for release 1.0.
 - Release 1.0 (doc/release.rst) is commit 7a4e91e, built by run signoff-5,
   one uninterrupted `make signoff` in a clean clone (3 h 15 min;
