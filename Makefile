@@ -60,7 +60,7 @@ $(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TILE_WORK)/eco.stamp: $(TILE_WORK)/route.stamp FORCE
-	@$(HASH) $@ $< $(TILE_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_tile/slew_eco.tcl
+	@$(HASH) $@ $< $(TILE_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/slew_eco.tcl
 
 $(TILE_WORK)/final.stamp: $(TILE_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Finishing flow/common.mk@Finishing
@@ -137,7 +137,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.o
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl \
-		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl flow/cdep_top/shift_balance.tcl flow/cdep_top/clock_sinks.tcl flow/cdep_top/port_skew.tcl flow/cdep_top/port_registers.tcl flow/cdep_top/shift_hold.tcl \
+		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl flow/cdep_top/shift_balance.tcl flow/cdep_top/clock_sinks.tcl flow/cdep_top/port_skew.tcl flow/cdep_top/tree_shared.tcl flow/cdep_top/shift_hold.tcl \
 		$(TILE_VIEWS)/cdep_tile.latency
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
@@ -147,7 +147,7 @@ $(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/route.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_top/vt_eco.tcl flow/cdep_top/port_registers.tcl flow/cdep_tile/slew_eco.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_top/vt_eco.tcl flow/cdep_top/tree_shared.tcl flow/slew_eco.tcl
 
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/finish.tcl flow/cdep_top/layer_rc.tcl flow/cdep_top/rails.tcl \

@@ -48,7 +48,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # ECO
 # Faster drivers for any net left over its slew limit, added to the routed database
-export CDEP_ECO_TCL = $(LEVEL_DIR)/slew_eco.tcl
+export CDEP_ECO_TCL = $(FLOW_DIR)/slew_eco.tcl
 # Its repair of 16 slew misses (0.3265 ns against 0.32) and hold to a 5 ps margin
 # stopped twice in rerouting with DRT-1231 at u_pipe_y/lane_gen[1].stage4_product[30] SI
 export CDEP_ECO_REPAIR = 0

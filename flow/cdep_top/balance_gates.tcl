@@ -33,7 +33,7 @@ proc gates_above {gate} {
     return $count
 }
 
-source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] tree_shared.tcl]
 
 # Delay a gate's clock pin by one stage at a time while the caller's condition holds
 proc delay_gate {gate stem condition most} {

@@ -9,12 +9,7 @@ set reach 30.0
 set dbu [$block getDbUnitsPerMicron]
 
 # The leaf buffers below each gate or root, by depth
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
+source [file join [file dirname [info script]] tree_shared.tcl]
 proc branch_of {buffer} {
     set depth 0
     set inst $buffer

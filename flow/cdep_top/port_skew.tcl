@@ -19,7 +19,7 @@ set early_window 12e-12
 set most_moves 160
 
 # The core clock's registers at the ports and their mean arrival
-source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] tree_shared.tcl]
 
 update_timing
 set registers [port_registers]

@@ -6,12 +6,9 @@
 # missed by up to 142 ps at SS (acknowledge into u_ring/u_acknowledge_sync/first_stage), from
 # the spread of each tree. Repair them here, 20 ps inside, with the shift mode's clocking; in the
 # functional mode the same paths stay bounded by one core period.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-create_clock -name shift_hold -period 10000 [get_ports scan_clk]
-set_propagated_clock [get_clocks shift_hold]
-set_clock_uncertainty -hold 8 [get_clocks shift_hold]
-set_clock_groups -name shift_hold_alone -asynchronous -group [get_clocks shift_hold] -group [get_clocks {clk ring_clk}]
+source [file join [file dirname [info script]] tree_shared.tcl]
+shift_mode 1
+shift_hold_clock
 
 # Give the inputs the shift mode's hold budget at the registers' mean arrival, as the shift
 # mode's constraints do. The ring's registers sit later than that mean, and routing moved them
@@ -37,5 +34,4 @@ puts [format "shift mode hold after repair: %.1f ps" [sta::time_sta_ui [sta::wor
 
 # Keep the clock and its port delays, since OpenSTA crashes once a delay with a reference pin is
 # removed. With test_mode at 0 again it reaches no register, and the clock groups keep it apart.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+shift_mode 0

@@ -29,16 +29,8 @@ set most_rounds 6
 
 # Shift mode: scan_clk reaches both trees through the clock muxes. The tree step's shift-mode
 # hold repair left its clock in the constraints, stopped by test_mode at 0; make one if not.
-if {[llength [get_clocks -quiet shift_hold]] == 0} {
-    create_clock -name shift_hold -period 10000 [get_ports scan_clk]
-    set_propagated_clock [get_clocks shift_hold]
-    set_clock_uncertainty -hold 8 [get_clocks shift_hold]
-    set_clock_groups -name shift_hold_eco -asynchronous -group [get_clocks shift_hold] -group [get_clocks {clk ring_clk}]
-}
-proc shift_mode {on} {
-    set_case_analysis $on [get_ports test_mode]
-    set_case_analysis $on [get_ports scan_en]
-}
+source [file join [file dirname [info script]] tree_shared.tcl]
+if {[llength [get_clocks -quiet shift_hold]] == 0} { shift_hold_clock }
 
 proc flavour {master way} {
     set steps [expr {$way eq "slower" ? {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} : {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}}]
@@ -167,7 +159,6 @@ report_eco "after shift-mode hold"
 #    counters 18.0 ps before a mean of 643.5 ps, where sign-off put them 47.7 ps before its mean
 #    of 673.2 ps at SS (against 47.15): the same arrival, with sign-off's mean 30 ps later.
 if {![namespace exists ::clock_arrival]} { source /opt/signoff/sdc.tcl }
-source [file join [file dirname [info script]] port_registers.tcl]
 proc port_spread {registers mean} {
     set low 0.0
     set high 0.0
@@ -189,10 +180,7 @@ dict for {name pin} $port_list {
     set stages {}
     set net [[[$block findInst $name] findITerm CLK] getNet]
     while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [clock_driver $net]
         if {$driver eq "" || ![string match port_skew_* [$driver getName]]} break
         lappend stages $driver
         set net [[$driver findITerm A] getNet]
@@ -214,8 +202,7 @@ set port_center [port_mean $port_list]
 puts "port registers after: mean [format %.1f [expr {$port_center * 1e12}]] ps, spread [port_spread $port_list $port_center]"
 
 # 4. Slew, with the partition's step
-set swapped {}
-source [file join [file dirname [info script]] .. cdep_tile slew_eco.tcl]
+source [file join [file dirname [info script]] .. slew_eco.tcl]
 
 dict for {name change} $changed { puts "flavour: $name [lindex $change 0] to [lindex $change end]" }
 report_eco "after the flavour changes"

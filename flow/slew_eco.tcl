@@ -1,5 +1,6 @@
 # Faster drivers for nets over their slew limit
 
+# The partition's ECO step, and the last step of the top's (cdep_top/vt_eco.tcl).
 # The partition's routed database has 16 pins at 0.3265 ns of slew against 0.32 at SS (44 at
 # FF), and the ECO repair that buffers them stopped in rerouting (DRT-1231). A faster flavour
 # of a cell has the same footprint and pins, so each such net's driver moves one Vt faster

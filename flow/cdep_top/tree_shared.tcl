@@ -1,6 +1,32 @@
-# Core-clock arrivals at registers, and the registers at the ports
+# Procedures shared by the tree step and the ECO step
 
-# Shared by the tree step (balance_gates.tcl, port_skew.tcl) and the ECO step (vt_eco.tcl).
+# Core-clock arrivals at registers and the registers at the ports (balance_gates.tcl,
+# port_skew.tcl, vt_eco.tcl), the driver of a clock net (clock_sinks.tcl, vt_eco.tcl), and the
+# shift mode with its hold clock (shift_hold.tcl, vt_eco.tcl). Procedures only: sourcing it
+# again changes nothing.
+
+# The instance that drives a net, or "" if none does
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Shift mode (1) or functional mode (0), as the shift mode's constraints set it by case analysis
+proc shift_mode {on} {
+    set_case_analysis $on [get_ports test_mode]
+    set_case_analysis $on [get_ports scan_en]
+}
+
+# In shift mode scan_clk clocks both domains as one clock: a clock of its own on the port times
+# the paths between them for hold, kept apart from the functional clocks
+proc shift_hold_clock {} {
+    create_clock -name shift_hold -period 10000 [get_ports scan_clk]
+    set_propagated_clock [get_clocks shift_hold]
+    set_clock_uncertainty -hold 8 [get_clocks shift_hold]
+    set_clock_groups -name shift_hold_alone -asynchronous -group [get_clocks shift_hold] -group [get_clocks {clk ring_clk}]
+}
 proc register_arrival {pin} {
     dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
 }
