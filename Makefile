@@ -19,6 +19,54 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 	check-floorplan ci-flow timing-tile timing-top final-timing-tile final-timing-top image-tile image-top clean-tile clean-top FORCE
 all: final-top
 
+# The stages of a level, the same at both: each database is remade when its stage's stamp
+# (flow/hash.sh) changes, and a phony target names each stage.
+# $(1): the level's variable prefix (TILE, TOP); $(2): its target suffix (tile, top).
+define LEVEL_STAGES
+$$($(1)_WORK)/grt.stamp: $$($(1)_WORK)/cts.stamp FORCE
+	@$$(HASH) $$@ $$< "$$($(1)_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
+
+$$($(1)_WORK)/route.stamp: $$($(1)_WORK)/grt.stamp FORCE
+	@$$(HASH) $$@ $$< "$$($(1)_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth.stamp
+	rm -f $$($(1)_RESULTS)/1_*
+	$$($(1)_ORFS) synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_WORK)/floorplan.stamp $$($(1)_RESULTS)/1_synth.odb
+	$$($(1)_ORFS) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_WORK)/place.stamp $$($(1)_RESULTS)/2_floorplan.odb
+	$$($(1)_ORFS) do-place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_WORK)/cts.stamp $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_ORFS) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_WORK)/grt.stamp $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) do-grt
+
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_WORK)/route.stamp $$($(1)_RESULTS)/5_1_grt.odb
+	tclsh scripts/check_global_route.tcl $$($(1)_RESULTS)/5_1_grt.judgement
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair what routing left on the extracted wires, and write the routed database
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_WORK)/eco.stamp $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_WORK)/final.stamp $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-finish
+	$$($(1)_ORFS) do-gds
+
+synth-$(2): $$($(1)_RESULTS)/1_synth.odb
+floorplan-$(2): $$($(1)_RESULTS)/2_floorplan.odb
+place-$(2): $$($(1)_RESULTS)/3_place.odb
+cts-$(2): $$($(1)_RESULTS)/4_cts.odb
+grt-$(2): $$($(1)_RESULTS)/5_1_grt.odb
+route-$(2): $$($(1)_RESULTS)/5_3_fillcell.odb
+eco-$(2): $$($(1)_RESULTS)/5_route.odb
+final-$(2): $$($(1)_RESULTS)/6_final.gds
+endef
+
 # Partition
 # A LANES override builds beside the main partition, so that the variants can be compared
 TILE_WORK := $(BUILD)/cdep_tile$(if $(strip $(LANES)),_lanes$(strip $(LANES)))
@@ -40,24 +88,8 @@ $(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp FORCE
 $(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl
 
-$(TILE_RESULTS)/1_synth.odb: $(TILE_WORK)/synth.stamp
-	rm -f $(TILE_RESULTS)/1_*
-	$(TILE_ORFS) synth
-
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_WORK)/floorplan.stamp $(TILE_RESULTS)/1_synth.odb
-	$(TILE_ORFS) do-floorplan
-
-$(TILE_RESULTS)/3_place.odb: $(TILE_WORK)/place.stamp $(TILE_RESULTS)/2_floorplan.odb
-	$(TILE_ORFS) do-place
-
 $(TILE_WORK)/cts.stamp: $(TILE_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl
-
-$(TILE_WORK)/grt.stamp: $(TILE_WORK)/cts.stamp FORCE
-	@$(HASH) $@ $< "$(TILE_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
-
-$(TILE_WORK)/route.stamp: $(TILE_WORK)/grt.stamp FORCE
-	@$(HASH) $@ $< "$(TILE_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TILE_WORK)/eco.stamp: $(TILE_WORK)/route.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/slew_eco.tcl
@@ -65,32 +97,7 @@ $(TILE_WORK)/eco.stamp: $(TILE_WORK)/route.stamp FORCE
 $(TILE_WORK)/final.stamp: $(TILE_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TILE_CONFIG)@Finishing flow/common.mk@Finishing
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_WORK)/cts.stamp $(TILE_RESULTS)/3_place.odb
-	$(TILE_ORFS) do-cts
-
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_WORK)/grt.stamp $(TILE_RESULTS)/4_cts.odb
-	$(TILE_ORFS) do-grt
-
-$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_WORK)/route.stamp $(TILE_RESULTS)/5_1_grt.odb
-	tclsh scripts/check_global_route.tcl $(TILE_RESULTS)/5_1_grt.judgement
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell
-
-# Repair what routing left on the extracted wires, and write the routed database
-$(TILE_RESULTS)/5_route.odb: $(TILE_WORK)/eco.stamp $(TILE_RESULTS)/5_3_fillcell.odb
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(TILE_RESULTS)/6_final.gds: $(TILE_WORK)/final.stamp $(TILE_RESULTS)/5_route.odb
-	$(TILE_ORFS) do-finish
-	$(TILE_ORFS) do-gds
-
-synth-tile: $(TILE_RESULTS)/1_synth.odb
-floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
-place-tile: $(TILE_RESULTS)/3_place.odb
-cts-tile: $(TILE_RESULTS)/4_cts.odb
-grt-tile: $(TILE_RESULTS)/5_1_grt.odb
-route-tile: $(TILE_RESULTS)/5_3_fillcell.odb
-eco-tile: $(TILE_RESULTS)/5_route.odb
-final-tile: $(TILE_RESULTS)/6_final.gds
+$(eval $(call LEVEL_STAGES,TILE,tile))
 
 # Views of the routed partition for the top: LEF, and a timing view a corner, each in its own session
 # CI takes them from the placed partition (TILE_VIEW_STAGE=3_place), only to check the top's constraints
@@ -125,26 +132,10 @@ $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl flow/cdep_top/repeat.tcl
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.stamp
-	rm -f $(TOP_RESULTS)/1_*
-	$(TOP_ORFS) synth
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.stamp $(TOP_RESULTS)/1_synth.odb
-	$(TOP_ORFS) do-floorplan
-
-$(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.stamp $(TOP_RESULTS)/2_floorplan.odb
-	$(TOP_ORFS) do-place
-
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl \
 		flow/cdep_top/clock_macros.tcl flow/cdep_top/clock_feed.tcl flow/cdep_top/balance_gates.tcl flow/cdep_top/gate_enables.tcl flow/cdep_top/shift_balance.tcl flow/cdep_top/clock_sinks.tcl flow/cdep_top/port_skew.tcl flow/cdep_top/tree_shared.tcl flow/cdep_top/shift_hold.tcl \
 		$(TILE_VIEWS)/cdep_tile.latency
-
-$(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
-	@$(HASH) $@ $< "$(TOP_CONFIG)@Global route" "flow/common.mk@Global route" flow/global_route.tcl
-
-$(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
-	@$(HASH) $@ $< "$(TOP_CONFIG)@Detailed route" "flow/common.mk@Detailed route"
 
 $(TOP_WORK)/eco.stamp: $(TOP_WORK)/route.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@ECO flow/eco.tcl flow/eco_extract.tcl flow/cdep_top/vt_eco.tcl flow/cdep_top/tree_shared.tcl flow/slew_eco.tcl
@@ -153,36 +144,12 @@ $(TOP_WORK)/final.stamp: $(TOP_WORK)/eco.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Finishing flow/common.mk@Finishing flow/cdep_top/finish.tcl flow/cdep_top/layer_rc.tcl flow/cdep_top/rails.tcl \
 		$(TILE_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.stamp $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) do-cts
-
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.stamp $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-grt
-
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_WORK)/route.stamp $(TOP_RESULTS)/5_1_grt.odb
-	tclsh scripts/check_global_route.tcl $(TOP_RESULTS)/5_1_grt.judgement
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
-
-# Repair what routing left on the extracted wires, and write the routed database
-$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/eco.stamp $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.stamp $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+$(eval $(call LEVEL_STAGES,TOP,top))
 
 # The bumps' feed points for sign-off, written with the top's power grid
 signoff/cdep_top.power.toml: $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_RESULTS)/power_sources.toml $@
 
-synth-top: $(TOP_RESULTS)/1_synth.odb
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: $(TOP_RESULTS)/3_place.odb
-cts-top: $(TOP_RESULTS)/4_cts.odb
-grt-top: $(TOP_RESULTS)/5_1_grt.odb
-route-top: $(TOP_RESULTS)/5_3_fillcell.odb
-eco-top: $(TOP_RESULTS)/5_route.odb
-final-top: $(TOP_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed databases
 CHECK_FLOORPLAN = CDEP_LEVEL=$(1) CDEP_DATABASE=$(2) CDEP_CONFIG=$(3) $(OPENROAD) scripts/check_floorplan.tcl
