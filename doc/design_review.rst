@@ -228,7 +228,9 @@ Implementation changes after release 1.0
 
 No RTL changed after release 1.0. The top's flow changed as follows, each
 for a miss found in run signoff-5, and judged in run top-fix-2 (commit
-c5842d4). Nobody reviewed these changes beyond the runs that judged them.
+c5842d4), which run signoff-6 (commit 21e4e85, one clean ``make signoff``)
+reproduced byte for byte. Nobody reviewed these changes beyond the runs
+that judged them.
 
 .. list-table::
    :header-rows: 1

@@ -98,7 +98,10 @@ centred on the outline. Sign-off of that top passes every check but IR
 drop (and record, which compares with this release's figures), flat timing
 passes, and the own IR check reads 3.13% VDD and 3.68% VSS. It is not a
 release: its run reused the release's partition and is not a clean
-``make signoff``.
+``make signoff``. Run signoff-6 (commit 21e4e85, runs/signoff-6.rst), one
+clean ``make signoff`` of 3 h 11 min, then reproduced that top and the
+release's partition byte for byte: partition SIGNOFF PASS, top SIGNOFF OPEN
+on IR drop alone. No release was cut from it.
 
 Not run
 -------

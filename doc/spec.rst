@@ -568,7 +568,7 @@ At about 483 mW the top draws 690 mA a net, about 30 mA for each of its
 signoff-5). The top does not: with each partition's current drawn at its
 own pin joints, most of it enters beside the banks at the die's north and
 south edges, and the drop there is 3.1% on VDD and 3.7% on VSS (own check,
-run top-fix-2; 6.0% and 4.2% with the earlier 8 x 5 array that started at
+runs top-fix-2 and signoff-6; 6.0% and 4.2% with the earlier 8 x 5 array that started at
 the origin). Cuts beyond about 100 a joint and wider straps than M8
 allows change little; the current per bump and the distance from the banks
 to same-net bumps set the drop. About 6 mA a bump (a 22 um pitch) or banks

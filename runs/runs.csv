@@ -44,3 +44,5 @@ signoff-5,7a4e91e,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
 signoff-5,7a4e91e,cdep_top,signoff,19123,0.0030,0.0,-0.0035,0,0,2824,86.1
 top-fix-1,867c7ce,cdep_top,eco,,0.0063,0.0,0.0051,0,,,
 top-fix-2,c5842d4,cdep_top,signoff,20486,0.0055,0.0,0.0091,0,0,3033,86.3
+signoff-6,21e4e85,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
+signoff-6,21e4e85,cdep_top,signoff,20486,0.0055,0.0,0.0091,0,0,3033,86.3
