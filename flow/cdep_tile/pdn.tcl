@@ -14,13 +14,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 
-# Centre the M7 pattern on the core, so that both supplies have a strap within half a micron of
-# either end. At an offset of 2.0 the east bank's nearest VDD strap was 10 um away (1.46% drop).
+# M7 carries no signal here, so it is filled with straps of the widest width in its width table
+# (0.544 um) at 0.096 um spacing, 42.5% of the layer for each net. These straps are the supply
+# pins, and the top's current runs along them to the banks. With one strap of each net every
+# 10.8 um the top dropped 2.5%. The pattern is centred on the core.
 set core [[ord::get_db_block] getCoreArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set m7_span [expr {3 * 0.544}]
-set m7_offset [expr {round(500 * fmod($core_width - $m7_span, 10.8)) / 1000.0}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $m7_offset
+set m7_pitch 1.28
+set m7_span [expr {2 * 0.544 + 0.096}]
+set m7_offset [expr {round(500 * fmod($core_width - $m7_span, $m7_pitch)) / 1000.0}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
