@@ -128,8 +128,9 @@ are in signoff/cdep_top.power.toml, which the flow writes with the power grid
 and sign-off reads for the IR drop. The top's LEF gives ``VDD`` and ``VSS``
 pins only where the grid's rails and straps reach the die's edge, so you
 connect the supplies at the bumps. The partitions' supply pins are their M7
-straps, 0.544 um wide on a 10.8 um pitch, which the top's M8 straps already
-meet.
+straps, 0.544 um wide at 0.096 um spacing with the two nets alternating (a
+strap of each net every 1.28 um), which fill the partition's M7 and which the
+top's M8 straps already meet.
 
 Register ring and scan
 ----------------------
