@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile views-tile abstract-tile \
 	synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top \
-	check-floorplan ci-flow timing-tile timing-top final-timing-tile final-timing-top image-tile image-top clean-tile clean-top FORCE
+	check-floorplan ci-flow timing-tile timing-top grid-trial-top final-timing-tile final-timing-top image-tile image-top clean-tile clean-top FORCE
 all: final-top
 
 # The stages of a level, the same at both: each database is remade when its stage's stamp
@@ -170,6 +170,12 @@ timing-tile: $(TILE_RESULTS)/3_place.odb
 
 timing-top: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# Drop of the placed top's grid, each partition drawing its power at its instance (an estimate)
+grid-trial-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grid_trial.tcl RUN_LOG_NAME_STEM=grid_trial \
+		CDEP_PARTITION_MW=116.2 CDEP_SEAM_MW=8.4 CDEP_POWER_SOURCES=$(CURDIR)/$(TOP_RESULTS)/power_sources.toml \
+		CDEP_TRIAL_DIR=$(CURDIR)/$(TOP_WORK)/grid_trial
 
 # Routed timing at both corners, with the port registers held to the mean clock arrival
 final-timing-tile: $(TILE_RESULTS)/6_final.gds
