@@ -573,8 +573,6 @@ def parse_grid(text):
             grid[key] = float(value)
         elif key == "BUMP":
             grid[key] = float(value)
-        elif key == "CENTRE":
-            grid[key] = value.strip() == "1"
         else:
             raise Failure(f"unknown grid part {part}")
     return grid
@@ -624,15 +622,16 @@ def replace_upper_grid(layout, grid, pad=16.0):
                     vias.append((net, "M7", "M8", "V7", cuts, x - 16, y - 16, x + 16, y + 16))
     layout.wires, layout.vias = wires, vias
 
-    # Place bumps on the pitch, VDD and VSS alternating, each fed at five points on its net's straps under the pad
+    # Place bumps as the flow does: on the pitch, centred on the outline, every column and row whose
+    # pad fits, VDD and VSS alternating, each fed at five points on its net's straps under the pad
     sources = {net: [] for net in NETS}
     reach, bump_pitch = pad / 2, grid.get("BUMP", 50.0)
-    columns, rows = int((right - left) / units / bump_pitch), int((high - low) / units / bump_pitch)
-    margin_x = ((right - left) / units - columns * bump_pitch) / 2 if grid.get("CENTRE") else 0.0
-    margin_y = ((high - low) / units - rows * bump_pitch) / 2 if grid.get("CENTRE") else 0.0
+    width, height = (right - left) / units, (high - low) / units
+    columns, rows = int((width - pad) / bump_pitch) + 1, int((height - pad) / bump_pitch) + 1
+    margin_x, margin_y = (width - (columns - 1) * bump_pitch) / 2, (height - (rows - 1) * bump_pitch) / 2
     for column in range(columns):
         for row in range(rows):
-            x, y = margin_x + (column + 0.5) * bump_pitch, margin_y + (row + 0.5) * bump_pitch
+            x, y = margin_x + column * bump_pitch, margin_y + row * bump_pitch
             net = NETS[(column + row) % 2]
             for strap in straps["M9"].get(net, []):
                 if abs(strap / units - x) <= reach:
@@ -882,7 +881,7 @@ def main():
     parser.add_argument("--limits", help="the level's limits file, for the macros' power")
     parser.add_argument("--limit", type=float, help="drop limit in percent of the supply")
     parser.add_argument("--layers", default="M7,M8,M9")
-    parser.add_argument("--grid", help="replace M8 and M9, for example M8=2/6,M9=2/6,V7=60,OFFSET=1.5,BUMP=25,CENTRE=1 (width/pitch a net, cuts, bump pitch, in um)")
+    parser.add_argument("--grid", help="replace M8 and M9, for example M8=2/6,M9=2/6,V7=60,OFFSET=1.5,BUMP=25 (width/pitch a net, cuts, bump pitch, in um)")
     parser.add_argument("--bad", action="store_true", help="feed only at the bumps of the west half")
     parser.add_argument("--as-signoff", action="store_true", help="draw each partition's current as signoff does, for comparison")
     parser.add_argument("--work", default="build/checks/top_ir")
