@@ -548,11 +548,20 @@ Power enters through VDD and VSS bumps on a 50 um grid, the two nets
 alternating, each bump a 16 um pad that feeds every M9 strap of its net
 beneath it. The grid is centred on the outline and holds every column and
 row whose pad fits: 9 x 5 bumps on the top's die, 23 of VDD and 22 of VSS. M8 and M9 straps cover the outline at 2.0 um on a 6.0 um pitch
-for each net, the widest that M8 allows with 1.0 um of spacing, so that each
-net has a third of both layers. No signal routes above M7 at the top. The M8
-straps cross each partition's M7 supply pins (0.544 um, a VDD and a VSS
-strap every 10.8 um) and join them with via arrays. The partition's own M7
-pattern is centred on its core, so that both nets reach both ends.
+for each net, so that each net has a third of both layers. No signal routes
+above M7 at the top. This is the densest grid the kit allows: a strap is at
+most 2.0 um wide, and the DRC deck asks 1.0 um between two M8 (or M9) shapes
+of which one has an edge of 1 um or longer (rules M8.S.8 and M9.S.8). At
+0.401 ohm a square, each net's share of a layer is 1.2 ohm a square, M8
+carrying the current in x and M9 in y.
+
+The partition routes no signal above M6, so its M7 is filled with supply
+straps of 0.544 um, the widest in the layer's width table, at 0.096 um
+spacing, the two nets alternating on a 1.28 um pitch. Each net gets 42.5% of
+the layer (0.94 ohm a square), which more than doubles the conductance in y
+over the partitions, where the banks draw most of the current. These straps
+are the partition's supply pins, and the top's M8 straps cross them and join
+them with via arrays. The pattern is centred on the partition's core.
 
 Static drop must stay within 3% at 1.25 times the peak power, that is 2.4%
 at the peak workload: 1.4% (9.8 mV at 0.7 V) at the top and 1.0% in the
@@ -564,14 +573,16 @@ clock and 129 uW of leakage, about 5.9 mW at 1.06 GHz), to which sign-off
 adds the 1.8 mW, so every drop figure is conservative.
 
 At about 483 mW the top draws 690 mA a net, about 30 mA for each of its
-23 VDD and 22 VSS bumps. The partition meets its share (0.681% in run
-signoff-5). The top does not: with each partition's current drawn at its
-own pin joints, most of it enters beside the banks at the die's north and
-south edges, and the drop there is 3.1% on VDD and 3.7% on VSS (own check,
-runs top-fix-2 and signoff-6; 6.0% and 4.2% with the earlier 8 x 5 array that started at
-the origin). Cuts beyond about 100 a joint and wider straps than M8
-allows change little; the current per bump and the distance from the banks
-to same-net bumps set the drop. About 6 mA a bump (a 22 um pitch) or banks
-turned to face the spine with a 30 um pitch would meet 1.4% (run record top-ir-1).
-The drop maps of both levels, one a net from the release run's voltages,
+23 VDD and 22 VSS bumps. The partition meets its share (0.399% in run
+signoff-7). Sign-off draws each partition's current at one node, and the
+top meets its share there (1.10% VDD, 1.18% VSS in run signoff-7; 2.54% and
+2.85% before the partition's M7 was filled). The top does not meet it with
+each partition's current drawn at its own joints, as the own check top-ir
+does: most of the current enters beside the banks at the die's north and
+south edges, up to 50 um from the nearest bump of the net, and the drop
+there is 2.3% on VDD and 2.5% on VSS (run signoff-7). With the grid at the
+deck's densest, a bank row turned to face the spine reaches about 1.7% in
+a what-if, so 1.4% needs a finer bump pitch than 50 um (run records
+top-ir-1 and top-ir-2).
+The drop maps of both levels, one a net from run signoff-7's voltages,
 are in the run record Static drop maps.

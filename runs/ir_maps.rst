@@ -2,10 +2,10 @@ Static drop maps
 ================
 
 The maps show the static drop at the peak workload's power for each supply
-net, from the routed databases of run signoff-4 (commit f008450), which run
-signoff-5 (release 1.0, commit 7a4e91e) rebuilt with the same figures: the
-partition's ``6_final.odb`` (207.792 x 103.68 um) and the top's
-``6_final.odb`` (423.63 x 251.91 um). ``make ir-maps`` draws them with
+net, from the routed databases of run signoff-7 (commit f5359fe), the first
+with the partition's M7 filled with supply straps: the partition's
+``6_final.odb`` (207.792 x 103.68 um) and the top's ``6_final.odb``
+(423.63 x 251.91 um). ``make ir-maps`` draws them with
 ``scripts/ir_map.py``. White boxes are the die and the macros of the level
 (banks in the partition, partitions and seam buffers at the top), cyan
 crosses the bump feed points (dotted cyan lines the partition's M7 supply
@@ -22,10 +22,11 @@ Partition
 .. image:: ir_cdep_tile_VDD.png
 .. image:: ir_cdep_tile_VSS.png
 
-Sign-off of the partition (run signoff-4): VDD 0.671% (4.70 mV at
-``u_bank_x3/u_ram``), VSS 0.681% (4.77 mV at ``u_bank_x3/u_ram``), against
-1.0%. The drop gathers along the bank row at the
-north edge.
+Sign-off of the partition (run signoff-7): VDD 0.399% (2.80 mV at
+``clkbuf_macro_u_bank_x2_u_ram``), VSS 0.393% (2.75 mV at
+``clkbuf_macro_u_bank_y3_u_ram``), against 1.0%. The drop gathers along the
+bank row at the north edge (0.671% and 0.681% in run signoff-4, before the
+M7 straps).
 
 Top, as sign-off draws it
 -------------------------
@@ -33,11 +34,11 @@ Top, as sign-off draws it
 .. image:: ir_cdep_top_VDD.png
 .. image:: ir_cdep_top_VSS.png
 
-Release sign-off of the top (run signoff-4): VDD 2.81% (19.7 mV at
-``u_tile2``), VSS 2.88% (20.2 mV at ``u_tile3``), against 1.4%. Sign-off
-draws each partition's 116.2 mW at one node, tied to the middle of each of
-its M7 pins, so a partition shows as one square at its centre and the
-partitions' own area carries no values.
+Sign-off of the top (run signoff-7): VDD 1.10% (7.71 mV at ``u_tile2``),
+VSS 1.18% (8.27 mV at ``u_tile3``), against 1.4% (2.81% and 2.88% in run
+signoff-4). Sign-off draws each partition's 116.3 mW at one node, tied to
+the middle of each of its M7 pins, so a partition shows as one square at
+its centre and the partitions' own area carries no values.
 
 Top, from top-ir's own network
 ------------------------------
@@ -46,12 +47,13 @@ Top, from top-ir's own network
 .. image:: ir_cdep_top_own_VSS.png
 
 ``make top-ir`` on the same databases and sign-off runs, with each
-partition's current drawn at the 456 joints under its M7 pins as its own run
-gives them: VDD 5.97% (41.8 mV at the south-east corner of ``u_tile3``),
-VSS 4.16% (29.1 mV at the north-west corner of ``u_tile0``). The banks, and
-with them most of a partition's current, lie along the die's north and south
-edges, where the bumps are furthest apart, so this map is worse than
-sign-off's at the edges and corners.
+partition's current drawn at the 3,840 (VDD) and 3,864 (VSS) joints under
+its M7 straps as its own run gives them: VDD 2.29% (16.03 mV at the south
+edge of ``u_tile3``), VSS 2.50% (17.52 mV at the north-east corner of
+``u_tile2``), against 1.4%. The banks, and with them most of a partition's
+current, lie along the die's north and south edges, where the same-net
+bumps are furthest apart, so this map is worse than sign-off's at the edges
+and corners (runs/top-ir-2.rst).
 
 Top after the release, from top-ir's own network
 -------------------------------------------------

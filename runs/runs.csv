@@ -47,3 +47,6 @@ top-fix-2,c5842d4,cdep_top,signoff,20486,0.0055,0.0,0.0091,0,0,3033,86.3
 signoff-6,21e4e85,cdep_tile,signoff,52882,0.0117,0.0,0.0067,0,0,7443,52.2
 signoff-6,21e4e85,cdep_top,signoff,20486,0.0055,0.0,0.0091,0,0,3033,86.3
 shared-procs-1,c01c090,cdep_top,cts+eco,,0.0055,0.0,,,,,
+top-ir-2,8eeac3d,cdep_top,place,,,,,,,,
+signoff-7,f5359fe,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
+signoff-7,f5359fe,cdep_top,signoff,20235,0.0088,0.0,-0.0018,0,0,3016,86.3
