@@ -73,7 +73,15 @@ core reset synchronizer (on the register tree) into the drain's port chain
 and fall 1.8 ps short at FF on routed wires. The routed repair stays off at
 the top (DRT-1231, runs/top-eco-1.rst). In signoff-6 the same steps had
 left enough margin by chance of placement. None of these misses was worked
-on in this session.
+on yet. They stand as rows of signoff/pending, and ``signoff run
+signoff/cdep_top.toml --only slack,clocks`` on this run's databases with
+those rows (commit 587e94f) reads::
+
+   OPEN  slack        34 of 36 items passed
+   OPEN  clocks       8 of 13 items passed
+
+A whole run with the rows would therefore read SIGNOFF OPEN at the top;
+none was made.
 
 Figures
 -------

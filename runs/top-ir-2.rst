@@ -47,6 +47,10 @@ none. For the own check's way, each partition's current was spread over its
 M6 to M7 joints as the flow's drop analysis of the placed partition gives
 them (banks at 7.7 mW each, other cells at the analysis's default activity,
 scaled to 166 mA a net), and ``scripts/top_ir.py`` solved the top with it.
+Those partition currents came from a one-off session
+(``analyze_power_grid -source_type STRAPS -em_outfile`` on the placed
+partition) that is not in the repository, so the last column is a rougher
+estimate than the first.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +122,8 @@ What is left
 The own check's what-ifs on the placed trial top, with the partition
 currents of signoff-7's own run (so the top's own cells draw nothing there),
 give 2.29% / 2.50% for the grid as built and 1.72% / 1.48% with each
-partition's currents mirrored in y, as if the bank row faced the spine. A
+partition's currents mirrored in y, as if the bank row faced the spine. The
+mirrored current file was written by a one-off command, not kept. A
 placed trial of that floorplan (bank row at the partition's pin edge, the
 pins left where they are) ended its global route with 35 overflows, 17 of
 them on M4, so it would also need the pins moved into the channels between
