@@ -62,3 +62,30 @@ dict for {branch buffers} $leaves {
     }
 }
 utl::info FLW 999 "$moved clock sinks moved to nearer leaf buffers"
+
+# A register or clock gate still more than 60 um from its leaf buffer, with no leaf of its
+# branch nearer, gets a repeater halfway along its clock wire. The core reset synchronizer's
+# first stage stands at the west edge beside rst_n, 100 um from the nearest leaf of its branch,
+# and its clock slew reached 91.3 ps at TT against 60 (run signoff-7); the gates that the split
+# above moved to their registers' middle stand up to 135 um from theirs. The repeater halves
+# each wire, whose delay and slew grow with the square of its length.
+set far 60.0
+set repeated 0
+dict for {branch buffers} $leaves {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        lassign [box_center [$buffer getBBox]] buffer_x buffer_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            lassign [box_center [$iterm getBBox]] x y
+            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+            if {$distance <= $far} continue
+            set name "clock_repeater_[regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]"
+            add_stage $net [list $iterm] BUFx4_ASAP7_75t_L \
+                [list [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]] $name
+            puts [format "%s: %.1f um from %s, repeated halfway" [[$iterm getInst] getName] $distance [$buffer getName]]
+            incr repeated
+        }
+    }
+}
+utl::info FLW 993 "$repeated far clock sinks repeated"

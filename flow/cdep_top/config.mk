@@ -58,6 +58,10 @@ export CDEP_FEED_TCL = $(LEVEL_DIR)/clock_feed.tcl
 export CDEP_TILE_LATENCY = $(CDEP_VIEWS)/cdep_tile.latency
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_macros.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Repair hold to 15 ps rather than the shared 10 before routing: the routed repair is off at the
+# top (see ECO below), and from global route to sign-off the fast corner's hold fell from +8.0 ps
+# to -1.8 ps at a scan link, with flat timing -2.2 ps at u_drain/line[117] D (run signoff-7)
+export HOLD_SLACK_MARGIN = 15
 
 # Global route
 # Skip antenna repair, because the kit's LEF has no antenna rules and the checker still walks every wire for minutes

@@ -50,11 +50,29 @@ proc group_slack {pins port} {
     }
     return $worst
 }
+#
+# Groups that hold registers at the ports are left out. Sign-off holds those registers within
+# 47.15 ps of their mean clock arrival, and such a delay moves a whole group at once, where the
+# port-skew step after this one can only move registers within their gate's branch. In run
+# signoff-7 two stages on the drain's port gate (input slack -12.1 ps) put its 85 cur_data
+# registers 65 ps after the port registers' mean routed, one stage on a split of it 37 ps, and
+# sign-off found 153 of 688 port registers over the window at SS. Routed, those inputs kept
+# 94 ps of setup behind the two stages (87 ps), so about 7 ps without them: the repair after
+# the tree takes such misses.
 set skew_margin 25e-12
+set port_names [dict keys [port_registers]]
 foreach entry [lsort -integer -index 0 $order] {
     set name [lindex $entry 1]
     set pins [dict get $groups $name]
     set gate [$block findInst $name]
+    set at_port 0
+    foreach pin $pins {
+        if {[[sta::sta_to_db_inst [$pin instance]] getName] in $port_names} { set at_port 1; break }
+    }
+    if {$at_port} {
+        puts "$name: registers at the ports, left to the repair"
+        continue
+    }
     set before [group_slack $pins D]
     set stages [delay_gate $gate clock_skew \
         {[group_slack $pins D] < $skew_margin && [group_slack $pins D] > -2 * $skew_margin &&
