@@ -487,14 +487,25 @@ in the functional mode and are timed there on the particle budget, so that
 every endpoint stays timed. The clock gates of the top are delayed one stage
 at a time to meet their enables, and a gate whose registers' inputs come
 within 25 ps of setup while their outputs keep 50 ps more is delayed to move
-that margin across (useful skew).
+that margin across (useful skew). A gate with a register at a port is not
+delayed for useful skew, since such a delay moves its whole group against
+the port window below; its inputs are left to timing repair.
+
+A register or clock gate that stands more than 60 um from the leaf buffer
+of its branch, with no nearer leaf, gets a repeater halfway along its clock
+wire, so that its clock slew stays under 60 ps (the core reset synchronizer
+at the west edge, and gates placed at their registers' middle).
 
 Sign-off holds every register at a port within 5% of the period (47.15 ps)
 of the port registers' mean arrival. After the gates are balanced and
 delayed, the tree step moves a port register that arrives more than 35 ps
 late up to the input of its leaf buffer, and gives one that arrives more
-than 35 ps early a delay stage. The placement estimate reads about 15 ps
-wider than the routed tree, which leaves that much of the limit to routing.
+than 12 ps early delay stages. The placement estimate and the routed tree
+differ by up to about 20 ps, which leaves that much of the limit to routing.
+
+Hold is repaired to 15 ps at the top before routing (10 ps in the
+partition), since the top's routed repair is off and routing took about
+10 ps of hold at the fast corner in an earlier run.
 
 In the shift mode every port is timed on ``scan_clk`` with 4 ns on each
 side, counted from the mean arrival of all registers. The ring's registers

@@ -33,13 +33,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Write the bump feed points as voltage sources
-set text [read [open $::env(CDEP_POWER_SOURCES)]]
+# Write the bump feed points as voltage sources, VDD at the kit's nominal 0.7 V
+set supply 0.7
+set file [open $::env(CDEP_POWER_SOURCES)]
+set text [read $file]
+close $file
 foreach net {VDD VSS} {
-    set volts [expr {$net eq "VDD" ? 0.7 : 0.0}]
+    set volts [expr {$net eq "VDD" ? $supply : 0.0}]
     set_pdnsim_net_voltage -net $net -voltage $volts
     if {![regexp -line "^sources\\.$net = (.*)\$" $text -> points]} {
-        utl::error FLW 970 "no feed points of $net in $::env(CDEP_POWER_SOURCES)"
+        utl::error FLW 994 "no feed points of $net in $::env(CDEP_POWER_SOURCES)"
     }
     set file [open $out/$net.vsrc w]
     foreach {-> x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points] {
@@ -56,9 +59,9 @@ foreach net {VDD VSS} {
         set field [split $line ,]
         if {[lindex $field 0] ni $partitions} continue
         set volts [lindex $field 5]
-        set drop [expr {$net eq "VDD" ? 0.7 - $volts : $volts}]
+        set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
         puts [format "grid trial: %s %s %.2f mV (%.3f%%) at (%s, %s)" $net [lindex $field 0] \
-            [expr {1000 * $drop}] [expr {100 * $drop / 0.7}] [lindex $field 3] [lindex $field 4]]
+            [expr {1000 * $drop}] [expr {100 * $drop / $supply}] [lindex $field 3] [lindex $field 4]]
     }
     close $file
 }
