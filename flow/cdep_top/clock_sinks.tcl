@@ -64,11 +64,16 @@ dict for {branch buffers} $leaves {
 utl::info FLW 999 "$moved clock sinks moved to nearer leaf buffers"
 
 # A register or clock gate still more than 60 um from its leaf buffer, with no leaf of its
-# branch nearer, gets a repeater halfway along its clock wire. The core reset synchronizer's
-# first stage stands at the west edge beside rst_n, 100 um from the nearest leaf of its branch,
-# and its clock slew reached 91.3 ps at TT against 60 (run signoff-7); the gates that the split
-# above moved to their registers' middle stand up to 135 um from theirs. The repeater halves
-# each wire, whose delay and slew grow with the square of its length.
+# branch nearer, gets a buffer of its own. The core reset synchronizer's first stage stands at
+# the west edge beside rst_n, 100 um from the nearest leaf of its branch, and its clock slew
+# reached 91.3 ps at TT against 60 (run signoff-7); the gates that the split above moved to their
+# registers' middle stand up to 135 um from theirs.
+# - A register gets a BUFx12 beside it, fed from its leaf buffer's input, so that it keeps the
+#   tree's depth: at the placement estimate of the tree in trial top-fix-3 this took the first
+#   stage from 85.9 ps of slew to 18.6 ps and moved it 5.5 ps later. A BUFx4 halfway moved it
+#   32 ps later, and the port-skew step then took it back to its leaf.
+# - A gate gets a BUFx4 halfway along its clock wire, which halves each wire; the gates are
+#   balanced after this step.
 set far 60.0
 set repeated 0
 dict for {branch buffers} $leaves {
@@ -80,12 +85,19 @@ dict for {branch buffers} $leaves {
             lassign [box_center [$iterm getBBox]] x y
             set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
             if {$distance <= $far} continue
-            set name "clock_repeater_[regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]"
-            add_stage $net [list $iterm] BUFx4_ASAP7_75t_L \
-                [list [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]] $name
-            puts [format "%s: %.1f um from %s, repeated halfway" [[$iterm getInst] getName] $distance [$buffer getName]]
+            set inst [$iterm getInst]
+            set name "clock_repeater_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                add_stage $net [list $iterm] BUFx4_ASAP7_75t_L \
+                    [list [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]] $name
+                set how "repeated halfway"
+            } else {
+                add_stage [[$buffer findITerm A] getNet] [list $iterm] [[$buffer getMaster] getName] [list $x $y] $name
+                set how "given a buffer of its own"
+            }
+            puts [format "%s: %.1f um from %s, %s" [$inst getName] $distance [$buffer getName] $how]
             incr repeated
         }
     }
 }
-utl::info FLW 993 "$repeated far clock sinks repeated"
+utl::info FLW 993 "$repeated far clock sinks given a buffer"

@@ -44,7 +44,10 @@ dict for {name pin} $registers {
         set climbed 0
         while {[register_arrival $pin] > $mean + $skew_window && $climbed < 3} {
             set driver [clock_driver [$clock_pin getNet]]
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            # A far register's own buffer (clock_sinks.tcl) is not a tree level: above it runs
+            # the long wire that the buffer takes off the register's clock pin
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+                [string match clock_repeater_* [$driver getName]]} break
             $clock_pin disconnect
             $clock_pin connect [[$driver findITerm A] getNet]
             update_timing
