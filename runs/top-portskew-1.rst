@@ -98,3 +98,19 @@ stage (the cause was not read out: either those registers had no stage of
 their own or the setup and hold guard took each change back). Sign-off read
 the port registers of clk within 25.5 ps at SS, 18.3 ps at TT and 15.6 ps
 at FF, against 47.15 ps, with none over (runs/top-fix-2.rst).
+
+Fourth step (f7e244d): no useful skew on port-register gates
+-------------------------------------------------------------
+
+Run signoff-7 rebuilt the top against changed partition views and sign-off
+read 81.9 ps at SS (66.8 TT, 56.5 FF) on 153 of 688 port registers. The
+cause (runs/top-fix-3.rst) was the tree step's useful-skew pass, which
+delayed the drain's port gate by two stages and one of its splits by one:
+their cur_data registers arrived 61 to 71 ps and 35 to 38 ps after the
+port registers' mean routed. The port-skew step cannot move a whole gated
+group, so it spent its 160 moves and left 46.3 ps at the estimate.
+
+The pass now leaves out every gate whose group holds a port register. In
+trial top-fix-3 the step read 52.2 ps before its moves and 27.7 ps after
+56; routed, the flow's view gave -22.5 to +31.3 ps, and sign-off 32.9 ps at
+SS, 24.5 ps at TT and 21.3 ps at FF, with none over 47.15 ps.
