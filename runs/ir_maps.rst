@@ -2,8 +2,10 @@ Static drop maps
 ================
 
 The maps show the static drop at the peak workload's power for each supply
-net, from the routed databases of run signoff-7 (commit f5359fe), the first
-with the partition's M7 filled with supply straps: the partition's
+net. The partition's map is from run signoff-7 (commit f5359fe; signoff-8
+rebuilt the same partition), the first with its M7 filled with supply
+straps; the top's maps are from run top-fix-4 (commit fa19cb8), whose
+figures equal signoff-7's to the digit: the partition's
 ``6_final.odb`` (207.792 x 103.68 um) and the top's ``6_final.odb``
 (423.63 x 251.91 um). ``make ir-maps`` draws them with
 ``scripts/ir_map.py``. White boxes are the die and the macros of the level
@@ -34,7 +36,7 @@ Top, as sign-off draws it
 .. image:: ir_cdep_top_VDD.png
 .. image:: ir_cdep_top_VSS.png
 
-Sign-off of the top (run signoff-7): VDD 1.10% (7.71 mV at ``u_tile2``),
+Sign-off of the top (run top-fix-4, as in signoff-7): VDD 1.10% (7.71 mV at ``u_tile2``),
 VSS 1.18% (8.27 mV at ``u_tile3``), against 1.4% (2.81% and 2.88% in run
 signoff-4). Sign-off draws each partition's 116.3 mW at one node, tied to
 the middle of each of its M7 pins, so a partition shows as one square at

@@ -50,3 +50,7 @@ shared-procs-1,c01c090,cdep_top,cts+eco,,0.0055,0.0,,,,,
 top-ir-2,8eeac3d,cdep_top,place,,,,,,,,
 signoff-7,f5359fe,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
 signoff-7,f5359fe,cdep_top,signoff,20235,0.0088,0.0,-0.0018,0,0,3016,86.3
+top-fix-3,f7e244d,cdep_top,cts+signoff-timing,,0.0057,0.0,0.0048,0,,,
+signoff-8,f7e244d,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
+signoff-8,f7e244d,cdep_top,signoff,20623,0.0057,0.0,0.0048,0,0,3044,86.3
+top-fix-4,fa19cb8,cdep_top,signoff,20604,0.0106,0.0,0.0038,0,0,3043,86.3

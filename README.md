@@ -13,44 +13,42 @@ placed four times. The top `cdep_top` routes particles to the partitions,
 sums the seam nodes that neighbouring tiles share through four 256x64
 buffers, drains the grid and holds the ring and the clock-domain crossings.
 
-![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-7, commit f5359fe; make picture-top)](runs/cdep_top_layout.png)
+![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run top-fix-4, commit fa19cb8; make picture-top)](runs/cdep_top_layout.png)
 
 ## Status
 
-The design is **not signed off**. The top fails sign-off on a few
-picoseconds of hold and on port-register skew and clock slew, and the own
-check of the top's static IR drop is above its share of the limit.
+Both levels now reach **SIGNOFF PASS**, but not yet from one clean
+`make signoff` of the current flow, and the own check of the top's static
+IR drop is above its share of the limit. The design is therefore **not
+signed off** as the statement of work asks.
 
-The figures below come from run signoff-7 (runs/signoff-7.rst): one
-uninterrupted `make signoff` in a clean clone of commit f5359fe with an
-empty build folder, 3 h 31 min. It is the first run with the partition's M7
-filled with supply straps (runs/top-ir-2.rst).
-
-- Partition `cdep_tile`: routed to GDS, **SIGNOFF PASS** (28 checks with
-  `--record`). Its IR drop fell from 0.681% to 0.399%.
-- Top `cdep_top`: routed to GDS with the four partitions, **SIGNOFF FAIL**:
-  28 checks pass, slack and clocks fail. IR drop now passes in sign-off's
-  model (1.10% VDD / 1.18% VSS against 1.4%, was 2.54% / 2.85%). The top
-  was rebuilt against the partition's changed views, and three misses came
-  back that its tree steps had closed only by a small margin on placement
-  parasitics: hold -1.8 ps at FF on 2 scan links, port-register skew
-  81.9 ps at SS against 47.15 ps (25.5 ps in signoff-6), and clock slew
-  91.3 ps at TT on one pin against 60 ps. They are listed in signoff/pending
-  and were not worked on yet.
-- Own checks (run signoff-7): scan shift at both levels, four-state, bank
-  assertion, SLVT share, utilization and channels, and mbist-netlist PASS;
-  flat timing FAIL (setup -4 ps at SS, hold -2 ps at FF, the same kind of
-  scan and port paths); top-ir FAIL at 2.29% VDD / 2.50% VSS (estimate,
-  3.13% / 3.68% before). Four attempts on the grid, the bumps and the
-  partition's M7 are recorded in runs/top-ir-1.rst and runs/top-ir-2.rst.
-  M8 and M9 are at the densest grid the kit's DRC deck allows, and a bank
-  row facing the spine reaches about 1.7% in a what-if, so the own check
-  needs a bump pitch finer than the required 50 um.
-- The commits after f5359fe change no database: 3ebe1a9 adds
-  `make grid-trial-top`, 18ed61f changes a what-if option of top-ir, and
-  the rest are documents and records.
-- Run signoff-6 (commit 21e4e85, runs/signoff-6.rst) is the previous clean
-  run: top SIGNOFF OPEN on IR drop alone, with timing and clocks passing.
+- Partition `cdep_tile`: **SIGNOFF PASS** (28 checks, `--record`) in the
+  clean run signoff-8 (runs/signoff-8.rst: `make signoff` in a clean clone
+  of commit f7e244d, 3 h 52 min, uninterrupted). Its databases and views
+  equal those of run signoff-7.
+- Top `cdep_top`: **SIGNOFF PASS** (30 checks, `--record`) in run
+  top-fix-4 (runs/top-fix-4.rst, commit fa19cb8): the top rebuilt from its
+  clock tree over signoff-7's partition and placement (by content stamps,
+  not a clean run). Signoff-8's own top (the commit before) failed on one
+  pin's clock slew, 82.2 ps at TT against 60, at the core reset
+  synchronizer; fa19cb8 gives that register a clock buffer of its own and
+  top-fix-4 reads 32.5 ps. Hold, port-register skew and flat timing, which
+  failed in signoff-7, pass in both runs (runs/top-fix-3.rst has the causes:
+  useful skew on the drain's port gate, a 100 um leaf wire).
+- Own checks: scan shift at both levels, four-state, bank assertion, flat
+  timing, SLVT share, utilization and channels, and mbist-netlist PASS
+  (signoff-8; the top's again in top-fix-4); top-ir FAIL at 2.29% VDD /
+  2.50% VSS (estimate, open in signoff/pending). Four attempts on the grid,
+  the bumps and the partition's M7 are recorded in runs/top-ir-1.rst and
+  runs/top-ir-2.rst: M8 and M9 are at the densest grid the kit's DRC deck
+  allows, and a bank row facing the spine reaches about 1.7% in a what-if,
+  so the own check needs a bump pitch finer than the required 50 um.
+- Not yet done: one uninterrupted `make signoff` in a clean clone of
+  fa19cb8 or later (about 4 hours).
+- A weakness found by reading, not mended: the partition's timing views
+  take each input's setup and hold at an ideal input slew, while the top
+  drives some partition pins at 93 to 141 ps; only flat timing sees the
+  difference (50 ps on one scan input in signoff-7; runs/top-fix-3.rst).
 - Release 1.0 (doc/release.rst) is commit 7a4e91e, built by run signoff-5
   (runs/signoff-5.rst).
 - RTL frozen at the commit recorded in doc/design_review.rst, section RTL
@@ -60,19 +58,20 @@ Sign-off is the installed command `signoff`; only SIGNOFF PASS at every
 level signs the design off. The project's own checks are in scripts/ and
 run by `make` targets of checks.mk.
 
-| Target (Requirements, section 4) | Partition (signoff-7) | Top (signoff-7) | Top (signoff-6) |
+| Target (Requirements, section 4) | Partition (signoff-8) | Top (top-fix-4) | Top (signoff-8) |
 |---|---|---|---|
-| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.6 ps SS, +184.0 TT, +227.4 FF; shift +5.72 ns | func +8.8 ps SS, +141.7 TT, +196.3 FF; shift +0.897 ns | func +5.5 ps SS, +118.0 TT, +173.8 FF; shift +0.886 ns |
-| Hold, 8 ps, also at FF | func +19.4 ps SS, +13.4 TT, +7.4 FF; shift the same | func +15.2 ps SS, +3.3 TT, **-1.8 FF** (2 endpoints, open); shift the same | func +30.2 ps SS, +17.0 TT, +9.1 FF; shift +30.2 SS, +16.0 TT, +9.1 FF |
-| Flat timing across the hierarchy (`make flat-timing`) | -- | **FAIL**: func setup -4 ps SS, hold -2 ps FF; shift passes (open) | PASS: func setup +5 ps SS, hold +7 ps FF; shift passes |
-| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 13.0%; 22.6% over the block | 12.9%; 22.6% over the block |
-| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions |
-| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 20,235 placed | 15,045 at synthesis, 20,486 placed |
+| Sign-off verdict | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) | SIGNOFF FAIL: clock slew at one pin |
+| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.6 ps SS, +184.0 TT, +227.4 FF; shift +5.72 ns | func +10.6 ps SS, +131.1 TT, +182.1 FF; shift +0.897 ns | func +5.7 ps SS, +111.2 TT, +159.5 FF; shift +0.898 ns |
+| Hold, 8 ps, also at FF | func +19.4 ps SS, +13.4 TT, +7.4 FF; shift the same | func +16.6 ps SS, +7.0 TT, +3.8 FF; shift the same | func +25.1 ps SS, +14.3 TT, +4.8 FF; shift +11.7 SS, +8.5 TT, +4.8 FF |
+| Flat timing across the hierarchy (`make flat-timing`) | -- | PASS: func setup +11 ps SS, hold +4 ps FF; shift passes | PASS: func setup +6 ps SS, hold +5 ps FF; shift passes |
+| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 12.7%; 22.6% over the block | 12.6%; 22.6% over the block |
+| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions | die 423.63 x 251.91 um (106,717 um2) |
+| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 20,604 placed, 194,029 with the partitions | 15,045 at synthesis, 20,623 placed |
 | Top plain channels at most 12 um, spine (`make utilization`) | -- | 8.04 um channel, spine 44.55 um | 8.04 um channel, spine 44.55 um |
 | Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations | routed, 0 violations |
-| DRC, LVS | 0 (64,664 stock markers not judged), pass | 0 (740,338 stock markers not judged), pass | 0 (240,376 stock markers not judged), pass |
-| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | **clk 81.9 ps SS**, 66.8 TT, 56.5 FF (open); ring_clk 27.5 ps; clock slew 91.3 ps TT on one pin against 60 (open) | clk 25.5 ps SS, 18.3 TT, 15.6 FF |
-| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.399% (estimate) | 1.10% VDD / 1.18% VSS in sign-off's model; **2.29% / 2.50% own check** (estimate, open) | 2.54% VDD / 2.85% VSS in sign-off's model; 3.13% / 3.68% own check (estimate, open) |
+| DRC, LVS | 0 (64,664 stock markers not judged), pass | 0 (751,693 stock markers not judged), pass | 0 (754,801 stock markers not judged), pass |
+| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | clk 32.4 ps SS, 25.6 TT, 21.8 FF; ring_clk 24.1 ps; clock slew 32.5 ps TT | clk 32.9 ps SS, 24.5 TT, 21.3 FF; **clock slew 82.2 ps TT on one pin** against 60 |
+| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.399% (estimate) | 1.10% VDD / 1.18% VSS in sign-off's model; **2.29% / 2.50% own check** (estimate, open) | the same |
 | Power at the workload | 116.3 mW (estimate) | 483.1 mW with the partitions (estimate) | 483.0 mW with the partitions (estimate) |
 | Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same | same |
 | Sustained rate | -- | 2,000 particles per 1,000 cycles | 2,000 particles per 1,000 cycles |
@@ -97,7 +96,7 @@ scratch folder before you start.
 | `make unit-tests` | unit tests of the bank loop, the front end, the partition, the BIST and the top |
 | `make place-tile`, `make final-tile`, `make views-tile` | the partition through placement, to GDS, and its views for the top (a timing view a corner, each in a session of its own) |
 | `make place-top`, `make cts-top`, `make final-top` | the top through placement, its clock tree, and to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 31 min in run signoff-7, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 52 min in run signoff-8, outside CI |
 | `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC a mode for each level, with a checksummed manifest (doc/integration.rst) |
 | `make ir-maps`, `make picture-top` | the drop maps and the layout picture in runs/ |
 | `make grid-trial-top` | the drop of the placed top's grid with each partition drawn at its power, an estimate to judge a grid change before routing |
@@ -105,11 +104,13 @@ scratch folder before you start.
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
 files by content, configuration files by section). Databases, netlists and
-reports stay under `build/`, which is never committed. The figures above
-were built by `make signoff` in a clean clone of this repository (run
-signoff-7, runs/signoff-7.rst), and `make handoff RUN=signoff-7` collected
-the hand-off views from it (manifest runs/handoff-signoff-7.csv); release
-1.0's are from run signoff-5 (runs/handoff-signoff-5.csv).
+reports stay under `build/`, which is never committed. The partition's
+figures above were built by `make signoff` in a clean clone of this
+repository (run signoff-8, runs/signoff-8.rst); the top's of top-fix-4 by
+its stages from the clock tree onward over signoff-7's partition and
+placement (runs/top-fix-4.rst), from whose build folder `make handoff`
+collected the hand-off views (manifest runs/handoff-top-fix-4.csv).
+Release 1.0's are from run signoff-5 (runs/handoff-signoff-5.csv).
 
 ## Documents
 
