@@ -31,35 +31,48 @@ foreach net [$block getNets] {
     if {$registers} { dict lappend leaves [branch_of $driver] $driver }
 }
 
-# Move each far register to a nearer leaf of its branch
-set moved 0
-dict for {branch buffers} $leaves {
-    foreach buffer $buffers {
-        set net [[$buffer findITerm Y] getNet]
-        lassign [box_center [$buffer getBBox]] buffer_x buffer_y
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-            lassign [box_center [$iterm getBBox]] x y
-            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-            if {$distance <= $reach} continue
-            set best ""
-            set best_distance $distance
-            foreach other $buffers {
-                if {$other eq $buffer} continue
-                lassign [box_center [$other getBBox]] other_x other_y
-                set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
-                if {$other_distance < $best_distance} {
-                    set best $other
-                    set best_distance $other_distance
-                }
+# Each register or clock gate more than a distance from its leaf buffer, walking the leaves as
+# they stand, so that a sink moved to a later leaf is met there again. The body runs in the
+# caller with buffers (the leaves of the branch), buffer, net (its output), iterm (the sink's
+# clock pin), x, y, buffer_x, buffer_y and distance (um) set.
+proc foreach_far_sink {leaves limit body} {
+    upvar 1 buffers buffers buffer buffer net net iterm iterm x x y y buffer_x buffer_x \
+        buffer_y buffer_y distance distance
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {branch buffers} $leaves {
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            lassign [box_center [$buffer getBBox]] buffer_x buffer_y
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                lassign [box_center [$iterm getBBox]] x y
+                set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+                if {$distance <= $limit} continue
+                uplevel 1 $body
             }
-            if {$best eq "" || $best_distance > $distance / 2} continue
-            $iterm connect [[$best findITerm Y] getNet]
-            puts [format "%s: from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$buffer getName] \
-                $distance [$best getName] $best_distance]
-            incr moved
         }
     }
+}
+
+# Move each far register to a nearer leaf of its branch
+set moved 0
+foreach_far_sink $leaves $reach {
+    set best ""
+    set best_distance $distance
+    foreach other $buffers {
+        if {$other eq $buffer} continue
+        lassign [box_center [$other getBBox]] other_x other_y
+        set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+        if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+        }
+    }
+    if {$best eq "" || $best_distance > $distance / 2} continue
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "%s: from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$buffer getName] \
+        $distance [$best getName] $best_distance]
+    incr moved
 }
 utl::info FLW 999 "$moved clock sinks moved to nearer leaf buffers"
 
@@ -76,28 +89,18 @@ utl::info FLW 999 "$moved clock sinks moved to nearer leaf buffers"
 #   balanced after this step.
 set far 60.0
 set repeated 0
-dict for {branch buffers} $leaves {
-    foreach buffer $buffers {
-        set net [[$buffer findITerm Y] getNet]
-        lassign [box_center [$buffer getBBox]] buffer_x buffer_y
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-            lassign [box_center [$iterm getBBox]] x y
-            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-            if {$distance <= $far} continue
-            set inst [$iterm getInst]
-            set name "clock_repeater_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                add_stage $net [list $iterm] BUFx4_ASAP7_75t_L \
-                    [list [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]] $name
-                set how "repeated halfway"
-            } else {
-                add_stage [[$buffer findITerm A] getNet] [list $iterm] [[$buffer getMaster] getName] [list $x $y] $name
-                set how "given a buffer of its own"
-            }
-            puts [format "%s: %.1f um from %s, %s" [$inst getName] $distance [$buffer getName] $how]
-            incr repeated
-        }
+foreach_far_sink $leaves $far {
+    set inst [$iterm getInst]
+    set name [own_buffer_name clock_repeater [$inst getName]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        add_stage $net [list $iterm] BUFx4_ASAP7_75t_L \
+            [list [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]] $name
+        set how "repeated halfway"
+    } else {
+        add_stage [[$buffer findITerm A] getNet] [list $iterm] [[$buffer getMaster] getName] [list $x $y] $name
+        set how "given a buffer of its own"
     }
+    puts [format "%s: %.1f um from %s, %s" [$inst getName] $distance [$buffer getName] $how]
+    incr repeated
 }
 utl::info FLW 993 "$repeated far clock sinks given a buffer"

@@ -47,7 +47,7 @@ dict for {name pin} $registers {
             # A far register's own buffer (clock_sinks.tcl) is not a tree level: above it runs
             # the long wire that the buffer takes off the register's clock pin
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
-                [string match clock_repeater_* [$driver getName]]} break
+                [is_own_buffer clock_repeater $driver]} break
             $clock_pin disconnect
             $clock_pin connect [[$driver findITerm A] getNet]
             update_timing
@@ -57,7 +57,7 @@ dict for {name pin} $registers {
 
         # Give a register that the move left too early delay stages back. A drain FIFO entry
         # below its delayed gate sat 65 ps late, and too early one buffer up (run signoff-4).
-        set stem port_skew_[regsub -all {[^A-Za-z0-9_]} $name _]
+        set stem [own_buffer_name port_skew $name]
         set stages {}
         while {[register_arrival $pin] < $mean - $early_window && [llength $stages] < 4} {
             lappend stages [add_stage [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L [box_center [$inst getBBox]] ${stem}_[llength $stages]]
@@ -78,7 +78,7 @@ dict for {name pin} $registers {
         }
         incr moves
     } elseif {$arrival < $mean - $early_window} {
-        set stem port_skew_[regsub -all {[^A-Za-z0-9_]} $name _]
+        set stem [own_buffer_name port_skew $name]
         set stages 0
         while {[register_arrival $pin] < $mean - $early_window && $stages < 4} {
             add_stage [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L [box_center [$inst getBBox]] ${stem}_$stages

@@ -2,8 +2,9 @@
 
 # Core-clock arrivals at registers and the registers at the ports (balance_gates.tcl,
 # port_skew.tcl, vt_eco.tcl), the driver of a clock net (clock_sinks.tcl, vt_eco.tcl), and the
-# shift mode with its hold clock (shift_hold.tcl, vt_eco.tcl). Procedures only: sourcing it
-# again changes nothing.
+# shift mode with its hold clock (shift_hold.tcl, vt_eco.tcl), and the names of the clock buffers
+# that the tree step adds for one register (clock_sinks.tcl, port_skew.tcl, vt_eco.tcl).
+# Procedures only: sourcing it again changes nothing.
 
 # The instance that drives a net, or "" if none does
 proc clock_driver {net} {
@@ -11,6 +12,16 @@ proc clock_driver {net} {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
+}
+
+# The clock buffers that the tree step adds for one register are named for it, one kind each:
+# clock_repeater (clock_sinks.tcl: a far register's own buffer) and port_skew (port_skew.tcl: a
+# port register's delay stage). Later steps find them by these names.
+proc own_buffer_name {kind register} {
+    return "${kind}_[regsub -all {[^A-Za-z0-9_]} $register _]"
+}
+proc is_own_buffer {kind inst} {
+    string match ${kind}_* [$inst getName]
 }
 
 # Shift mode (1) or functional mode (0), as the shift mode's constraints set it by case analysis

@@ -181,7 +181,7 @@ dict for {name pin} $port_list {
     set net [[[$block findInst $name] findITerm CLK] getNet]
     while {1} {
         set driver [clock_driver $net]
-        if {$driver eq "" || ![string match port_skew_* [$driver getName]]} break
+        if {$driver eq "" || ![is_own_buffer port_skew $driver]} break
         lappend stages $driver
         set net [[$driver findITerm A] getNet]
     }
