@@ -48,10 +48,14 @@ Stages
                  [INFO FLW-0984] 13 cells changed flavour
                  routed: setup 6.8 ps, hold 4.8 ps, setup TNS 0.0 ps, 0 slew and 0 capacitance violations
 
-The tree's hold repair inserted three times as many buffers as in
-top-fix-3 (1,947 against 646). The own buffer hangs a 100 um wire on the
-input net of 15 leaf buffers, which moves those leaves; which paths took
-the extra buffers was not read out.
+The tree's hold repair reported three times as many buffers as in
+top-fix-3 (1,947 against 646), but the two repairs are about the same size.
+Both started from 1,119 to 1,174 endpoints with the worst at -101 to
+-103 ps at u_router/stream_gen[1].entry0[53], and both left 20,182 and
+20,215 cells after the tree. In top-fix-3 and signoff-8 the repair's count
+went back to 22 at its iteration 700, after 1,258 buffers, so its last line
+gives only the buffers after that point. Read in the trees' logs (4_1_cts.log)
+after the run.
 
 Sign-off
 --------
