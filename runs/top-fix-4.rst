@@ -57,6 +57,14 @@ went back to 22 at its iteration 700, after 1,258 buffers, so its last line
 gives only the buffers after that point. Read in the trees' logs (4_1_cts.log)
 after the run.
 
+Of the routed top's 2,516 hold buffers, 997 follow the particle data inputs
+(385 on ptcl0_data, 612 on ptcl1_data). Their minimum input delay of 0 is
+taken at the port registers' mean clock arrival, and at FF the worst of
+them, u_router/stream_gen[1].entry0[53], captures 50 ps after that
+reference (353.7 ps against 403.6 ps), so its input takes eight BUFx2 for
+53.3 ps of hold slack. Read on the sign-off's database and FF parasitics
+after the run; no other endpoint was traced.
+
 Sign-off
 --------
 
