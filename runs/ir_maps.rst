@@ -2,12 +2,11 @@ Static drop maps
 ================
 
 The maps show the static drop at the peak workload's power for each supply
-net. The partition's map is from run signoff-7 (commit f5359fe; signoff-8
-rebuilt the same partition), the first with its M7 filled with supply
-straps; the top's maps are from run top-fix-4 (commit fa19cb8), whose
-figures equal signoff-7's to the digit: the partition's
-``6_final.odb`` (207.792 x 103.68 um) and the top's ``6_final.odb``
-(423.63 x 251.91 um). ``make ir-maps`` draws them with
+net. Both levels' maps are from run signoff-9 (commit 39160b9), drawn from
+the partition's ``6_final.odb`` (207.792 x 103.68 um) and the top's
+``6_final.odb`` (423.63 x 251.91 um). They are byte for byte the maps of
+runs signoff-7 (the partition) and top-fix-4 (the top), whose databases
+that run rebuilt. ``make ir-maps`` draws them with
 ``scripts/ir_map.py``. White boxes are the die and the macros of the level
 (banks in the partition, partitions and seam buffers at the top), cyan
 crosses the bump feed points (dotted cyan lines the partition's M7 supply
@@ -24,7 +23,7 @@ Partition
 .. image:: ir_cdep_tile_VDD.png
 .. image:: ir_cdep_tile_VSS.png
 
-Sign-off of the partition (run signoff-7): VDD 0.399% (2.80 mV at
+Sign-off of the partition (runs signoff-7 to signoff-9): VDD 0.399% (2.80 mV at
 ``clkbuf_macro_u_bank_x2_u_ram``), VSS 0.393% (2.75 mV at
 ``clkbuf_macro_u_bank_y3_u_ram``), against 1.0%. The drop gathers along the
 bank row at the north edge (0.671% and 0.681% in run signoff-4, before the
@@ -36,7 +35,7 @@ Top, as sign-off draws it
 .. image:: ir_cdep_top_VDD.png
 .. image:: ir_cdep_top_VSS.png
 
-Sign-off of the top (run top-fix-4, as in signoff-7): VDD 1.10% (7.71 mV at ``u_tile2``),
+Sign-off of the top (run signoff-9, as in signoff-7 and top-fix-4): VDD 1.10% (7.71 mV at ``u_tile2``),
 VSS 1.18% (8.27 mV at ``u_tile3``), against 1.4% (2.81% and 2.88% in run
 signoff-4). Sign-off draws each partition's 116.3 mW at one node, tied to
 the middle of each of its M7 pins, so a partition shows as one square at

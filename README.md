@@ -13,42 +13,46 @@ placed four times. The top `cdep_top` routes particles to the partitions,
 sums the seam nodes that neighbouring tiles share through four 256x64
 buffers, drains the grid and holds the ring and the clock-domain crossings.
 
-![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run top-fix-4, commit fa19cb8; make picture-top)](runs/cdep_top_layout.png)
+![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-9, commit 39160b9; make picture-top)](runs/cdep_top_layout.png)
 
 ## Status
 
-Both levels now reach **SIGNOFF PASS**, but not yet from one clean
-`make signoff` of the current flow, and the own check of the top's static
-IR drop is above its share of the limit. The design is therefore **not
-signed off** as the statement of work asks.
+Both levels reach **SIGNOFF PASS** from one clean `make signoff`: run
+signoff-9 (runs/signoff-9.rst), a clean clone of commit 39160b9 with an
+empty `build/`, 3 h 25 min, uninterrupted, `signoff run --record` at both
+levels. Every own check passes except the top's static IR drop, which is
+above its share of the limit, so the design is **not signed off** as the
+statement of work asks.
 
-- Partition `cdep_tile`: **SIGNOFF PASS** (28 checks, `--record`) in the
-  clean run signoff-8 (runs/signoff-8.rst: `make signoff` in a clean clone
-  of commit f7e244d, 3 h 52 min, uninterrupted). Its databases and views
-  equal those of run signoff-7.
-- Top `cdep_top`: **SIGNOFF PASS** (30 checks, `--record`) in run
-  top-fix-4 (runs/top-fix-4.rst, commit fa19cb8): the top rebuilt from its
-  clock tree over signoff-7's partition and placement (by content stamps,
-  not a clean run). Signoff-8's own top (the commit before) failed on one
-  pin's clock slew, 82.2 ps at TT against 60, at the core reset
-  synchronizer; fa19cb8 gives that register a clock buffer of its own and
-  top-fix-4 reads 32.5 ps. Hold, port-register skew and flat timing, which
-  failed in signoff-7, pass in both runs (runs/top-fix-3.rst has the causes:
-  useful skew on the drain's port gate, a 100 um leaf wire).
+- Partition `cdep_tile`: **SIGNOFF PASS** (28 checks). Its databases and
+  views are those of runs signoff-7 and signoff-8.
+- Top `cdep_top`: **SIGNOFF PASS** (30 checks). Its databases from
+  placement to GDS have the checksums of trial top-fix-4
+  (runs/top-fix-4.rst), whose far-register clock buffer closed the one
+  clock-slew miss of signoff-8 (82.2 ps at TT, now 32.5 ps).
 - Own checks: scan shift at both levels, four-state, bank assertion, flat
-  timing, SLVT share, utilization and channels, and mbist-netlist PASS
-  (signoff-8; the top's again in top-fix-4); top-ir FAIL at 2.29% VDD /
-  2.50% VSS (estimate, open in signoff/pending). Four attempts on the grid,
-  the bumps and the partition's M7 are recorded in runs/top-ir-1.rst and
-  runs/top-ir-2.rst: M8 and M9 are at the densest grid the kit's DRC deck
-  allows, and a bank row facing the spine reaches about 1.7% in a what-if,
-  so the own check needs a bump pitch finer than the required 50 um.
-- Not yet done: one uninterrupted `make signoff` in a clean clone of
-  fa19cb8 or later (about 4 hours).
-- A weakness found by reading, not mended: the partition's timing views
+  timing (both modes, slow and fast), SLVT share, utilization and
+  channels, and mbist-netlist PASS. top-ir FAIL at 2.29% VDD / 2.50% VSS
+  against 1.4% (estimate, open in signoff/pending). Four attempts on the
+  grid, the bumps and the partition's M7 are recorded in runs/top-ir-1.rst
+  and runs/top-ir-2.rst: M8 and M9 are at the densest grid the kit's DRC
+  deck allows, and a bank row facing the spine reaches about 1.7% in a
+  what-if, so the own check needs a bump pitch finer than the required
+  50 um. With the partition's 0.40% the two levels add to 2.9%, over the
+  2.4% that the 3% limit at 1.25 times the peak power leaves at the
+  workload.
+- Weaknesses found by reading, not mended: the partition's timing views
   take each input's setup and hold at an ideal input slew, while the top
-  drives some partition pins at 93 to 141 ps; only flat timing sees the
-  difference (50 ps on one scan input in signoff-7; runs/top-fix-3.rst).
+  drives some partition pins at 93 to 141 ps, and only flat timing sees
+  the difference (50 ps on one scan input in signoff-7;
+  runs/top-fix-3.rst). The routed ECO repair is off at both levels after
+  the router stopped on DRT-1231 (runs/tile-final-2.rst,
+  runs/top-eco-2.rst). About 1,000 of
+  the top's 2,516 hold buffers follow the particle data inputs, whose
+  minimum input delay of 0 is taken at the port registers' mean clock
+  arrival (runs/top-fix-4.rst).
+- Three mutants of the top's draw survive. They change no port in any
+  bench run (runs/top-mutants-1.rst, tb/README.rst).
 - Release 1.0 (doc/release.rst) is commit 7a4e91e, built by run signoff-5
   (runs/signoff-5.rst).
 - RTL frozen at the commit recorded in doc/design_review.rst, section RTL
@@ -58,24 +62,24 @@ Sign-off is the installed command `signoff`; only SIGNOFF PASS at every
 level signs the design off. The project's own checks are in scripts/ and
 run by `make` targets of checks.mk.
 
-| Target (Requirements, section 4) | Partition (signoff-8) | Top (top-fix-4) | Top (signoff-8) |
-|---|---|---|---|
-| Sign-off verdict | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) | SIGNOFF FAIL: clock slew at one pin |
-| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.6 ps SS, +184.0 TT, +227.4 FF; shift +5.72 ns | func +10.6 ps SS, +131.1 TT, +182.1 FF; shift +0.897 ns | func +5.7 ps SS, +111.2 TT, +159.5 FF; shift +0.898 ns |
-| Hold, 8 ps, also at FF | func +19.4 ps SS, +13.4 TT, +7.4 FF; shift the same | func +16.6 ps SS, +7.0 TT, +3.8 FF; shift the same | func +25.1 ps SS, +14.3 TT, +4.8 FF; shift +11.7 SS, +8.5 TT, +4.8 FF |
-| Flat timing across the hierarchy (`make flat-timing`) | -- | PASS: func setup +11 ps SS, hold +4 ps FF; shift passes | PASS: func setup +6 ps SS, hold +5 ps FF; shift passes |
-| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 12.7%; 22.6% over the block | 12.6%; 22.6% over the block |
-| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions | die 423.63 x 251.91 um (106,717 um2) |
-| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 20,604 placed, 194,029 with the partitions | 15,045 at synthesis, 20,623 placed |
-| Top plain channels at most 12 um, spine (`make utilization`) | -- | 8.04 um channel, spine 44.55 um | 8.04 um channel, spine 44.55 um |
-| Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations | routed, 0 violations |
-| DRC, LVS | 0 (64,664 stock markers not judged), pass | 0 (751,693 stock markers not judged), pass | 0 (754,801 stock markers not judged), pass |
-| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | clk 32.4 ps SS, 25.6 TT, 21.8 FF; ring_clk 24.1 ps; clock slew 32.5 ps TT | clk 32.9 ps SS, 24.5 TT, 21.3 FF; **clock slew 82.2 ps TT on one pin** against 60 |
-| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.399% (estimate) | 1.10% VDD / 1.18% VSS in sign-off's model; **2.29% / 2.50% own check** (estimate, open) | the same |
-| Power at the workload | 116.3 mW (estimate) | 483.1 mW with the partitions (estimate) | 483.0 mW with the partitions (estimate) |
-| Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same | same |
-| Sustained rate | -- | 2,000 particles per 1,000 cycles | 2,000 particles per 1,000 cycles |
-| Memory BIST on the final netlist (`make mbist-netlist`) | -- | clean run 0x8000, injected faults 0x8018 reported | clean run 0x8000, injected faults 0x8018 reported |
+| Target (Requirements, section 4) | Partition (signoff-9) | Top (signoff-9) |
+|---|---|---|
+| Sign-off verdict | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
+| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.6 ps SS, +184.0 TT, +227.4 FF; shift +5.72 ns | func +10.6 ps SS, +131.1 TT, +182.1 FF; shift +0.897 ns |
+| Hold, 8 ps, also at FF | func +19.4 ps SS, +13.4 TT, +7.4 FF; shift the same | func +16.6 ps SS, +7.0 TT, +3.8 FF; shift the same |
+| Flat timing across the hierarchy (`make flat-timing`) | -- | PASS: func setup +11 ps SS, hold +4 ps FF; shift setup +0.897 ns SS, hold +8 ps FF |
+| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 12.7%; 22.6% over the block |
+| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions |
+| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 20,604 placed, 194,029 with the partitions |
+| Top plain channels at most 12 um, spine (`make utilization`) | -- | 8.04 um channel, spine 44.55 um |
+| Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations |
+| DRC, LVS | 0 (64,664 stock markers not judged), pass | 0 (751,693 stock markers not judged), pass |
+| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | clk 32.4 ps SS, 25.6 TT, 21.8 FF; ring_clk 24.1 ps; clock slew 32.5 ps TT |
+| Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.399% (estimate) | 1.10% VDD / 1.18% VSS in sign-off's model; **2.29% / 2.50% own check** (estimate, open) |
+| Power at the workload | 116.3 mW (estimate) | 483.1 mW with the partitions (estimate) |
+| Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same |
+| Sustained rate | -- | 2,000 particles per 1,000 cycles |
+| Memory BIST on the final netlist (`make mbist-netlist`) | -- | clean run 0x8000, injected faults 0x8018 reported |
 
 Figures that rest on the typical-only SRAM views, and all power and IR
 figures, are estimates. Power and drop are also conservative, since the
@@ -96,7 +100,7 @@ scratch folder before you start.
 | `make unit-tests` | unit tests of the bank loop, the front end, the partition, the BIST and the top |
 | `make place-tile`, `make final-tile`, `make views-tile` | the partition through placement, to GDS, and its views for the top (a timing view a corner, each in a session of its own) |
 | `make place-top`, `make cts-top`, `make final-top` | the top through placement, its clock tree, and to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 52 min in run signoff-8, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 25 min in run signoff-9, outside CI |
 | `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC a mode for each level, with a checksummed manifest (doc/integration.rst) |
 | `make ir-maps`, `make picture-top` | the drop maps and the layout picture in runs/ |
 | `make grid-trial-top` | the drop of the placed top's grid with each partition drawn at its power, an estimate to judge a grid change before routing |
@@ -104,12 +108,10 @@ scratch folder before you start.
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
 files by content, configuration files by section). Databases, netlists and
-reports stay under `build/`, which is never committed. The partition's
-figures above were built by `make signoff` in a clean clone of this
-repository (run signoff-8, runs/signoff-8.rst); the top's of top-fix-4 by
-its stages from the clock tree onward over signoff-7's partition and
-placement (runs/top-fix-4.rst), from whose build folder `make handoff`
-collected the hand-off views (manifest runs/handoff-top-fix-4.csv).
+reports stay under `build/`, which is never committed. The figures above
+were built by `make signoff` in a clean clone of this repository (run
+signoff-9, runs/signoff-9.rst), and `make handoff` collected the hand-off
+views from that run's build folder (manifest runs/handoff-signoff-9.csv).
 Release 1.0's are from run signoff-5 (runs/handoff-signoff-5.csv).
 
 ## Documents
