@@ -1,5 +1,100 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 of the deposition block is the design of commit 39160b9, built
+by run signoff-9: one ``make signoff`` in a clean clone with an empty
+``build/``, without a restart. Both levels reach SIGNOFF PASS, with
+``--record`` and with ``--release``. One own check fails: the top's static
+IR drop with each partition's current drawn at its own supply joints
+(top-ir), so the design is not signed off as the statement of work asks.
+The commits after 39160b9 change only records and documents.
+
+The run
+-------
+
+``make signoff`` ran in a clone of 39160b9 at 8 flow threads with sign-off
+at ``-j 4``, from 01:17 to 04:41 UTC on 25 December 2026: 3 h 25 min of
+wall time. The partition's build took 63.5 minutes (detailed route 43.9),
+the top's 61.3 minutes (detailed route 39.7), the partition's sign-off 20.2
+minutes beside the top's build, and the top's sign-off 57.4 minutes. The
+own checks followed. ``signoff run --release`` ran afterwards at both
+levels on the same databases, each into a folder of its own, beside a CI
+run. See runs/signoff-9.rst for the stage times and figures.
+
+Verdicts
+--------
+
+=========  ===========================================  ===========================================
+Level      ``signoff run --record``                     ``signoff run --release``
+=========  ===========================================  ===========================================
+cdep_tile  SIGNOFF PASS, 28 checks                      SIGNOFF PASS, 29 checks
+cdep_top   SIGNOFF PASS, 30 checks                      SIGNOFF PASS, 31 checks
+=========  ===========================================  ===========================================
+
+Own checks
+----------
+
+=====================  ============================================================
+Check                  Result (run signoff-9, inside ``make signoff``)
+=====================  ============================================================
+scan-shift (both)      PASS at the partition and the top
+four-state             PASS
+flat-timing            PASS: func setup +11 ps at SS, hold +4 ps at FF; shift
+                       setup +0.897 ns at SS, hold +8 ps at FF
+slvt-share             PASS: partition 23.6%, top 12.7%, block 22.6% (limit 28%)
+utilization            PASS: partition 52.2%, widest plain channel 8.04 um, spine
+                       44.55 um
+bank-assert            PASS
+top-ir                 FAIL: VDD 2.29%, VSS 2.50% against 1.4% (estimate)
+mbist-netlist          PASS: clean run BIST_RESULT 0x8000, and both injected faults
+                       reported, 0x8018 (u_tile3 and the seam buffers)
+=====================  ============================================================
+
+Open items of the release
+-------------------------
+
+==============================  ==========================================  =============================================
+Item                            Figure (signoff-9)                          Cause
+==============================  ==========================================  =============================================
+Top IR drop, own check          2.29% VDD, 2.50% VSS against 1.4%           most of a partition's current enters beside
+                                (estimate; sign-off's model 1.10% and       its banks at the die's north and south
+                                1.18%)                                      edges, up to 50 um from the nearest bump
+                                                                            of the net; M8 and M9 are at the DRC
+                                                                            deck's densest, so 1.4% needs a bump pitch
+                                                                            finer than 50 um (runs/top-ir-1.rst,
+                                                                            runs/top-ir-2.rst)
+==============================  ==========================================  =============================================
+
+With the partition's 0.40%, the two levels add to 2.9% at the workload,
+over the 2.4% that the 3% limit at 1.25 times the peak power leaves. Every
+drop and power figure is an estimate, and a conservative one, since the
+register-file models' own power (about 5.9 mW a macro) is counted beside
+the specification's 1.8 mW.
+
+Not run
+-------
+
+- The routed repair at either level: it is off at both, since its
+  rerouting stops with DRT-1231 (runs/top-eco-2.rst).
+- A flat sign-off of the top with the partitions' own netlists and
+  parasitics. Sign-off times the top over the partition's Liberty views,
+  which take each input's setup and hold at an ideal input slew. The
+  project's flat-timing check covers the paths across the boundary.
+- The macro models' timing at the slow and fast corners. The register
+  files and seam buffers have a typical view only, so every path through
+  them, and all power and IR-drop figures, are estimates.
+- Antenna checks, which the kit's LEF does not support (sign-off: not
+  applicable).
+
+Views
+-----
+
+``make handoff RUN=signoff-9`` collected 26 files from the run's routed
+databases (runs/handoff-signoff-9.csv, with each file's checksum). The
+integration notes say how to use them.
+
+Release 1.0
+-----------
 
 Release 1.0 of the deposition block is commit 7a4e91e, built by run
 signoff-5: one ``make signoff`` in a clean clone with an empty ``build/``,
@@ -17,7 +112,7 @@ top, but has not been through a clean ``make signoff``; see "After the
 release" below and the README.
 
 The run
--------
+~~~~~~~
 
 ``make signoff`` ran in a clone of 7a4e91e at 8 flow threads with sign-off
 at ``-j 4``, from 00:47 to 04:02 UTC on 24 December 2026: 3 h 15 min of
@@ -29,7 +124,7 @@ levels on the same databases, each into a folder of its own. See
 runs/signoff-5.rst for the stage times.
 
 Verdicts
---------
+~~~~~~~~
 
 =========  ===========================================  ===========================================
 Level      ``signoff run --record``                     ``signoff run --release``
@@ -45,7 +140,7 @@ release runs (a ``--record`` run writes its figures to runs/signoff.csv
 and does not compare them).
 
 Own checks
-----------
+~~~~~~~~~~
 
 =====================  ============================================================
 Check                  Result (run signoff-5, inside ``make signoff``)
@@ -65,7 +160,7 @@ mbist-netlist          PASS: clean run BIST_RESULT 0x8000, and both injected fau
 =====================  ============================================================
 
 Open items of the release
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each stood in signoff/pending at 7a4e91e with its figure and cause.
 
@@ -88,7 +183,7 @@ Flat timing                     func setup -67 ps at SS, shift hold         a 36
 ==============================  ==========================================  =============================================
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 The commits after the release rebuild the top with four changes, judged in
 run top-fix-2 (commit c5842d4, runs/top-fix-2.rst): the port-skew step's
@@ -104,7 +199,7 @@ release's partition byte for byte: partition SIGNOFF PASS, top SIGNOFF OPEN
 on IR drop alone. No release was cut from it.
 
 Not run
--------
+~~~~~~~
 
 - The routed repair at either level: it is off at both, since its
   rerouting stops with DRT-1231 (runs/top-eco-1.rst).
@@ -118,7 +213,7 @@ Not run
   applicable).
 
 Views
------
+~~~~~
 
 ``make handoff RUN=signoff-5`` collected 26 files from the run's routed
 databases (runs/handoff-signoff-5.csv, written by the hand-off's manifest

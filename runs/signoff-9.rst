@@ -93,3 +93,21 @@ no wire of a timed path lacks its parasitics.
 The top-ir miss is the one left open (signoff/pending, runs/top-ir-1.rst,
 runs/top-ir-2.rst). The hand-off views, drop maps and layout picture of the
 README come from this run's build folder.
+
+Release bars
+------------
+
+After the run, ``signoff run --release`` judged the same databases at both
+levels, each into a folder of its own (partition ``-j 4``, top ``-j 5``,
+beside a CI run, 04:53 to 05:52 UTC):
+
+.. code-block:: text
+
+   SIGNOFF PASS cdep_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cdep_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  record       21 of 21 items passed, 0 s
+
+The record check compares each figure with runs/signoff.csv, which this
+run's ``--record`` wrote. The own check top-ir is not one of sign-off's
+checks, so its row in signoff/pending does not bar the release; it stays
+open.

@@ -53,8 +53,10 @@ statement of work asks.
   arrival (runs/top-fix-4.rst).
 - Three mutants of the top's draw survive. They change no port in any
   bench run (runs/top-mutants-1.rst, tb/README.rst).
-- Release 1.0 (doc/release.rst) is commit 7a4e91e, built by run signoff-5
-  (runs/signoff-5.rst).
+- Release 1.1 (doc/release.rst) is the design of commit 39160b9, built by
+  run signoff-9; `signoff run --release` gives SIGNOFF PASS at both levels
+  (29 and 31 checks) on that run's databases. Release 1.0 was commit
+  7a4e91e (run signoff-5).
 - RTL frozen at the commit recorded in doc/design_review.rst, section RTL
   freeze; nothing in the RTL changed since.
 
@@ -112,7 +114,7 @@ reports stay under `build/`, which is never committed. The figures above
 were built by `make signoff` in a clean clone of this repository (run
 signoff-9, runs/signoff-9.rst), and `make handoff` collected the hand-off
 views from that run's build folder (manifest runs/handoff-signoff-9.csv).
-Release 1.0's are from run signoff-5 (runs/handoff-signoff-5.csv).
+Release 1.0's were from run signoff-5 (runs/handoff-signoff-5.csv).
 
 ## Documents
 
@@ -122,7 +124,7 @@ Release 1.0's are from run signoff-5 (runs/handoff-signoff-5.csv).
 | doc/interface.rst | ports, registers, and the outcome where requests meet |
 | doc/integration.rst | west-edge port order, partition pins, resets and scan |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
-| doc/release.rst | release 1.0: its commit, run, verdicts and open items |
+| doc/release.rst | releases 1.1 and 1.0: their commits, runs, verdicts and open items |
 | tb/README.rst | the testbench runs |
 | scripts/README.rst | the project's own checks, their limits and the bad inputs they failed on |
 | runs/ | the table of runs (runs.csv) and a record of each run that decided something |
