@@ -5,8 +5,8 @@ The maps show the static drop at the peak workload's power for each supply
 net. Both levels' maps are from run signoff-9 (commit 39160b9), drawn from
 the partition's ``6_final.odb`` (207.792 x 103.68 um) and the top's
 ``6_final.odb`` (423.63 x 251.91 um). They are byte for byte the maps of
-runs signoff-7 (the partition) and top-fix-4 (the top), whose databases
-that run rebuilt. ``make ir-maps`` draws them with
+runs signoff-7 (the partition) and top-fix-4 (the top), since signoff-9
+rebuilt the same databases. ``make ir-maps`` draws them with
 ``scripts/ir_map.py``. White boxes are the die and the macros of the level
 (banks in the partition, partitions and seam buffers at the top), cyan
 crosses the bump feed points (dotted cyan lines the partition's M7 supply

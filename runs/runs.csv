@@ -57,4 +57,6 @@ top-fix-4,fa19cb8,cdep_top,signoff,20604,0.0106,0.0,0.0038,0,0,3043,86.3
 top-mutants-1,39160b9,cdep_top,mutants,,,,,,,,
 signoff-9,39160b9,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
 signoff-9,39160b9,cdep_top,signoff,20604,0.0106,0.0,0.0038,0,0,3043,86.3
-signoff-9-release,39160b9,both,signoff --release,,,,,,,,
+signoff-9-release,39160b9,cdep_tile,signoff --release,,,,,,,,
+signoff-9-release,39160b9,cdep_top,signoff --release,,,,,,,,
+top-tree-check-1,39160b9,cdep_top,cts,,,,,,,,

@@ -29,9 +29,10 @@ From ``/usr/bin/time`` and the stage logs (scripts/stage_times.sh):
                finishing 4.4 min: 61.3 min; sign-off 57.4 min
    wall time   3 h 24 min 40 s
 
-The partition's sign-off ran beside the top's build. For the first
-half hour a tree rebuild (6 threads) shared the machine, and the CI command
-(4 threads) ran for another 25 minutes.
+The partition's sign-off ran beside the top's build. For about the first
+25 minutes a tree rebuild (6 threads) and a bench and mutant run (4 jobs)
+shared the machine, and later the CI command (4 threads) ran for another
+25 minutes.
 
 Verdicts
 --------
@@ -67,7 +68,7 @@ area, utilization       7,442.9 um2 cells, 52.2%,       3,043.4 um2 cells, die 4
 DRC, LVS                0 (64,664 stock markers),       0 (751,693 stock markers), pass
                         pass
 router violations       0                               0
-global route overflow   0                               0 (setup -0.0 ps, hold +12.8 ps)
+global route overflow   0 (setup +0.8 ps, hold +10.0)   0 (setup -0.0 ps, hold +12.8 ps)
 IR drop (estimate)      0.399% VDD, 0.393% VSS          1.10% VDD, 1.18% VSS in sign-off's model
 power (estimate)        116.3 mW                        483.1 mW with the partitions
 wire length             293,621 um                      341,318 um
@@ -86,9 +87,10 @@ Own checks
    top-ir FAIL: VDD 2.29% over 1.4% at u_tile3 (357.4, 2.4); VSS 2.50% over 1.4% at u_tile2 (418.2, 249.2)
 
 Flat timing reports 2,666 drivers without parasitics. They were read out
-of its log: 2,618 are the tree's dummy loads (clkload*, outputs
-unconnected) and 48 are the unused particle bits 127:104 at the ports, so
-no wire of a timed path lacks its parasitics.
+of its log: 2,618 are the trees' dummy loads (clkload*, 262 at the top and
+589 in each partition, whose outputs sit on no net in the final databases)
+and 48 are the unused particle bits 127:104 at the ports, so no wire of a
+timed path lacks its parasitics.
 
 The top-ir miss is the one left open (signoff/pending, runs/top-ir-1.rst,
 runs/top-ir-2.rst). The hand-off views, drop maps and layout picture of the
