@@ -86,7 +86,8 @@ $(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/synth.stamp FORCE
 		flow/cdep_tile/outline.tcl flow/cdep_tile/pins.tcl flow/cdep_tile/macros.tcl flow/cdep_tile/pdn.tcl flow/scan_swap.tcl
 
 $(TILE_WORK)/place.stamp: $(TILE_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl
+	@$(HASH) $@ $< $(TILE_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl \
+		flow/supply.tcl
 
 $(TILE_WORK)/cts.stamp: $(TILE_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TILE_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl
@@ -127,10 +128,11 @@ $(TOP_WORK)/synth.stamp: $(TILE_VIEWS)/cdep_tile.lef FORCE
 
 $(TOP_WORK)/floorplan.stamp: $(TOP_WORK)/synth.stamp FORCE
 	@$(HASH) $@ $< $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Routing flow/common.mk@Floorplan $(TILE_VIEWS)/cdep_tile.lef \
-		flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/cdep_top/bumps.tcl flow/scan_swap.tcl
+		flow/cdep_top/outline.tcl flow/cdep_top/pins.tcl flow/cdep_top/macros.tcl flow/cdep_top/pdn.tcl flow/cdep_top/bumps.tcl flow/scan_swap.tcl
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/floorplan.stamp FORCE
-	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl flow/cdep_top/repeat.tcl
+	@$(HASH) $@ $< $(TOP_CONFIG)@Placement flow/common.mk@Placement flow/scan_stitch.tcl flow/free_scan_enable.tcl flow/resize.tcl flow/cdep_top/repeat.tcl \
+		flow/supply.tcl
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/place.stamp FORCE
 	@$(HASH) $@ $< "$(TOP_CONFIG)@Clock tree" "flow/common.mk@Clock tree" flow/clock_macros.tcl flow/clock.tcl flow/free_scan_enable.tcl \
