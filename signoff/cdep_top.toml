@@ -71,7 +71,7 @@ reason = "the handshake's request into clk, and its acknowledge and busy into ri
 [[crossing]]
 scheme = "qualified"
 from = ["status_dropped", "status_aborted", "status_overflow", "status_seam_overflow", "status_clear_needed", "status_bist_result"]
-reason = "the core's status word, held stable while the acknowledge is up; the ring latches it when the synchronized acknowledge meets its request"
+reason = "the core's status word, held stable while the acknowledge is up, which a core reset leaves up until the request falls; the ring latches it when the synchronized acknowledge meets its request"
 
 [[crossing]]
 scheme = "qualified"

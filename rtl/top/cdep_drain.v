@@ -3,6 +3,7 @@
 module cdep_drain (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          rst_next_n,
   input  wire          scan_en,
   input  wire          start,
   output reg           done,
@@ -430,7 +431,8 @@ module cdep_drain (
     end
   end
 
-  // Hold the beat on the port until it is taken
+  // Hold the beat on the port until it is taken. Valid falls at the edge before the reset
+  // acts (rst_next_n is rst_n one cycle early), so that no beat moves at an edge at which the drain resets.
   cdep_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (port_load),
@@ -451,7 +453,10 @@ module cdep_drain (
       credit_return <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (port_load) begin
+      if (!rst_next_n) begin
+        cur_valid <= 1'b0;
+        cur_last <= 1'b0;
+      end else if (port_load) begin
         cur_valid <= 1'b1;
         cur_last <= fifo_head[256];
       end else if (cur_ready) begin

@@ -148,16 +148,20 @@ module cdep_ring (
   wire command_write = frame_end && frame_write && command_address;
   wire command_accepted = command_write && !command_refused;
 
-  // Send the frame on in the cycle after its idle, as a response when it was for this node
+  // Send the frame on in the cycle after its idle, as a response when it was for this node.
+  // The data flit's choice is kept from the idle, since the next frame's header can follow it.
   reg [1:0] emit;
+  reg       emit_read;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       emit <= 2'd0;
+      emit_read <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_data <= 16'd0;
     end else if (frame_end) begin
       emit <= 2'd1;
+      emit_read <= frame_read;
       ring_out_valid <= 1'b1;
       if (frame_target) begin
         ring_out_data <= {1'b1, kind[0], frame_write && refused, 13'd0};
@@ -173,7 +177,7 @@ module cdep_ring (
     end else if (emit == 2'd2) begin
       emit <= 2'd0;
       ring_out_valid <= 1'b1;
-      ring_out_data <= frame_read ? read_value : write_data;
+      ring_out_data <= emit_read ? read_value : write_data;
     end else begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 16'd0;

@@ -3,6 +3,7 @@
 module cdep_router (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          rst_next_n,
   input  wire          scan_en,
   input  wire          streams_open,
   input  wire [27:0]   tile_map,
@@ -25,6 +26,8 @@ module cdep_router (
 
   wire [1:0]   stream_valid = {ptcl1_valid, ptcl0_valid};
   wire [255:0] stream_data = {ptcl1_data, ptcl0_data};
+  // Drop ready at the edge before the reset acts (rst_next_n is rst_n one cycle early),
+  // so that no beat moves at an edge at which the buffer resets
   reg  [1:0]   stream_ready;
 
   assign ptcl0_ready = stream_ready[0];
@@ -116,7 +119,7 @@ module cdep_router (
             read_pointer <= !read_pointer;
           end
           count <= count_next;
-          stream_ready[s] <= streams_open && (count_next != 2'd2);
+          stream_ready[s] <= streams_open && (count_next != 2'd2) && rst_next_n;
           drop[s] <= head_valid[s] && !head_mapped[s];
         end
       end

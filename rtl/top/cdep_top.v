@@ -196,6 +196,7 @@ module cdep_top (
   cdep_router u_router (
     .clk          (core_clock),
     .rst_n        (control_rst_n),
+    .rst_next_n   (core_reset_n),
     .scan_en      (scan_en),
     .streams_open (streams_open),
     .tile_map     (tile_map),
@@ -254,6 +255,7 @@ module cdep_top (
   cdep_drain u_drain (
     .clk             (drain_clock),
     .rst_n           (drain_rst_n),
+    .rst_next_n      (control_rst_n),
     .scan_en         (scan_en),
     .start           (drain_start),
     .done            (drain_done),
@@ -390,16 +392,24 @@ module cdep_top (
       bist_start <= 1'b0;
       drain_enable <= 1'b0;
       bist_enable <= 1'b0;
-      acknowledge <= 1'b0;
       busy <= 1'b0;
+
+      // Keep a raised acknowledge through the reset until the request falls, since the ring
+      // may still be taking the status word with it
+      if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
     end else begin
       clear_pulse <= 1'b0;
       drain_start <= 1'b0;
       bist_start <= 1'b0;
       case (state)
-        // A request still high when the core leaves reset is answered without running
+        // A request still high when the core leaves reset is answered without running,
+        // unless its acknowledge is still up from before the reset
         STATE_START: begin
-          if (request_sync) begin
+          if (acknowledge) begin
+            state <= STATE_ACKNOWLEDGE;
+          end else if (request_sync) begin
             aborted <= 1'b1;
             busy <= 1'b1;
             state <= STATE_FINISH;
@@ -561,16 +571,10 @@ module cdep_top (
     end
   end
 
-  // Hold the status for the ring while the acknowledge is high
+  // Hold the status for the ring from one finish to the next. A core reset leaves it, since
+  // the acknowledge that qualifies it can stay up through the reset.
   always @(posedge core_clock) begin
-    if (!control_rst_n) begin
-      status_dropped <= 16'd0;
-      status_aborted <= 1'b0;
-      status_overflow <= 1'b0;
-      status_seam_overflow <= 1'b0;
-      status_clear_needed <= 1'b0;
-      status_bist_result <= 6'd0;
-    end else if (state == STATE_FINISH) begin
+    if (control_rst_n && (state == STATE_FINISH)) begin
       status_dropped <= dropped;
       status_aborted <= aborted;
       status_overflow <= |overflow_level;
