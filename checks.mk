@@ -19,8 +19,12 @@ RUN_CHECK = @mkdir -p $(CHECKS); ($(2)) 2>&1 | tee $(CHECKS)/$(1).log; \
 	*) echo "$(1) FAIL: stopped without a verdict, see $(CHECKS)/$(1).log"; exit 1 ;; \
 	esac
 
-.PHONY: checks scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir ir-maps mbist-netlist
-checks: scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir mbist-netlist
+.PHONY: checks stamps scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir ir-maps mbist-netlist
+checks: stamps scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir mbist-netlist
+
+# Hold every script that a stage runs to that stage's content stamp
+stamps:
+	$(call RUN_CHECK,stamps,python3 scripts/check_stamps.py)
 
 # Sign-off runs that the drop checks and maps read
 TILE_SIGNOFF ?= $(BUILD)/signoff/cdep_tile

@@ -34,7 +34,7 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/cdep_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early
 
 # Check the top's constraints against views of the placed partition, so CI needs no routing
-ci: model-test function-tile function-top ci-flow early-tile
+ci: stamps model-test function-tile function-top ci-flow early-tile
 	$(MAKE) --no-print-directory TILE_VIEW_STAGE=3_place early-top
 
 # Picture of the placed top for the README
