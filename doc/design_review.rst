@@ -187,12 +187,12 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 6fe0a46, again at commit 765628c after the
-first two changes in the table below, and again after the third, at the
-commit that carries it: rtl/, design.json and designs/cdep_tile.json do not
-change after that. The drain change above is the
-last RTL change, made for the top's timing; the one before it armed the
-drain's assertions once reset has acted (b2a500e), for the partition's gate
-simulation. A later change to the RTL needs a reason from a report, a review
+first two changes in the tables below, again after the third, at the
+commit that carries it, and again at commit 5fcb020 after the last four:
+rtl/, design.json and designs/cdep_tile.json do not change after that. The
+drain change above was made for the top's timing, and the one before it
+armed the drain's assertions once reset has acted (b2a500e), for the
+partition's gate simulation. A later change to the RTL needs a reason from a report, a review
 or a failing test, and a new freeze commit.
 
 Changes after the freeze:
@@ -221,12 +221,40 @@ Changes after the freeze:
        before the real reset arrives. The assertion's history is three
        cycles deep, so four reset cycles in a row clear it.
 
-The registers only feed assertions, so synthesis removes them.
+The registers of these three changes only feed assertions, so synthesis
+removes them. The four changes below are functional and were laid out again
+at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The ring node registers the data flit's choice (read value or data
+       as received) in the idle cycle that ends a frame.
+     - With one idle cycle between frames, the choice was decoded from the
+       header register, which by then held the next frame's header, so the
+       data flit followed the next frame's kind.
+   * - A core reset leaves a raised acknowledge and the status word as they
+       are until the request falls, and the core leaves reset into the
+       acknowledge state when its acknowledge is still up.
+     - The reset cleared the status word and dropped the acknowledge while
+       the ring's synchronized acknowledge still read high, so the ring
+       latched the cleared word and no abort followed. The status word must
+       not change while the ring can take an acknowledge.
+   * - ``ptclN_ready`` is computed with the core reset one cycle early, so
+       it is low in every cycle in which the router is in reset.
+     - The ready registers fell one cycle after the router's reset, so a
+       beat moved at the edge at which the router reset its buffer.
+   * - ``cur_valid`` falls the same way, one cycle before the drain's reset
+       acts.
+     - The same timing as the ready registers, at the drain's output
+       stream.
 
 Implementation changes after release 1.0
 ----------------------------------------
 
-No RTL changed after release 1.0. The top's flow changed as follows, each
+No RTL changed between release 1.0 and release 1.1. The top's flow changed as follows, each
 for a miss found in run signoff-5, and judged in run top-fix-2 (commit
 c5842d4), which run signoff-6 (commit 21e4e85, one clean ``make signoff``)
 reproduced byte for byte. Nobody reviewed these changes beyond the runs

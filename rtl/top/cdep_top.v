@@ -574,7 +574,7 @@ module cdep_top (
   // Hold the status for the ring from one finish to the next. A core reset leaves it, since
   // the acknowledge that qualifies it can stay up through the reset.
   always @(posedge core_clock) begin
-    if (control_rst_n && (state == STATE_FINISH)) begin
+    if (state == STATE_FINISH) begin
       status_dropped <= dropped;
       status_aborted <= aborted;
       status_overflow <= |overflow_level;
