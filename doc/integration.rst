@@ -157,9 +157,9 @@ flop inverts, so a chain inverts the data it shifts when its length plus its
 Clocks and resets
 -----------------
 
-``clk`` (0.943 ns), ``ring_clk`` (10 ns) and ``scan_clk`` (10 ns) are
-asynchronous to each other. Both resets are active low and asynchronous at
-the port; each is released through a two-flop synchronizer, and while
+``clk`` (0.943 ns), ``ring_clk`` (10 ns or longer) and ``scan_clk`` (10 ns)
+are asynchronous to each other. Both resets are active low and asynchronous
+at the port; each is released through a two-flop synchronizer, and while
 ``test_mode`` is 1 the synchronized resets are held inactive.
 
 ==============  ========================  =============================================================
@@ -168,7 +168,8 @@ Reset           Minimum length            After release
 ``rst_n``       16 ``clk`` cycles         send apply and clear over the ring before particles are
                                           accepted; ``ptcl0_ready`` and ``ptcl1_ready`` stay low until
                                           the clear ends
-``ring_rst_n``  8 ``ring_clk`` cycles     a frame that starts in the first two ring cycles is discarded
+``ring_rst_n``  8 ``ring_clk`` cycles     a frame that starts in the first three ring cycles is discarded
+                                          (four when the release falls in the synchronizer's setup window)
 ==============  ========================  =============================================================
 
 Keep each clock running during its reset. The lengths are those of the

@@ -16,7 +16,7 @@ Port                   Dir    Width  Clock       Meaning
 =====================  =====  =====  ==========  ============================================
 ``clk``                in     1      --          core clock, 0.943 ns
 ``rst_n``              in     1      async       core reset, active low, at least 16 ``clk`` cycles
-``ring_clk``           in     1      --          ring clock, 10 ns
+``ring_clk``           in     1      --          ring clock, 10 ns or longer
 ``ring_rst_n``         in     1      async       ring reset, active low, at least 8 ``ring_clk`` cycles
 ``scan_clk``           in     1      --          scan shift clock, 10 ns
 ``test_mode``          in     1      static      1 selects ``scan_clk`` and holds the synchronized resets off
@@ -39,6 +39,8 @@ Port                   Dir    Width  Clock       Meaning
 
 A particle or current beat moves in a cycle in which valid and ready are
 both high at the rising edge of ``clk``. Valid must not depend on ready.
+``ptclN_valid`` may fall again before its beat moves, and a withdrawn beat is
+not taken.
 The block keeps ``cur_valid`` and ``cur_data`` stable until the beat moves.
 Bits 127:104 of a particle record are ignored.
 
@@ -57,7 +59,8 @@ cycle. The partition has one clock.
 Port                Dir    Width  Meaning
 ==================  =====  =====  ===================================================================
 ``clk``             in     1      clock (``scan_clk`` in shift mode, through the top's mux)
-``rst_n``           in     1      synchronous reset from the top, active low, already synchronized
+``rst_n``           in     1      synchronous reset from the top, active low, already synchronized,
+                                  at least 16 cycles
 ``test_mode``       in     1      test mode, static
 ``scan_en``         in     1      shift enable
 ``scan_in``         in     8      chain inputs
@@ -65,19 +68,21 @@ Port                Dir    Width  Meaning
 ``ptcl_valid``      in     1      a particle is sent; only while the top holds a credit
 ``ptcl_data``       in     98     coordinates at bits 95:0 as in the record, species at 97:96
 ``ptcl_credit``     out    1      pulse: a particle left the eight-entry queue
-``cfg_charge``      in     64     charge of species s at bits 16s+15:16s, signed; changes only during apply
+``cfg_charge``      in     64     charge of species s at bits 16s+15:16s, signed, changed only during
+                                  apply. A particle sent in the cycle of a change or later uses the new value
 ``ctl_clear``       in     1      pulse: zero every bank and the overflow flag
 ``ctl_done``        out    1      pulse: the clear has finished
 ``ctl_retire``      out    1      pulse: the last bank write of a particle has landed, or it was dropped
 ``ctl_drop``        out    1      pulse with ``ctl_retire``: that particle was dropped
-``ctl_overflow``    out    1      sticky: a node sum wrapped; cleared by ``ctl_clear``
+``ctl_overflow``    out    1      sticky: a node sum wrapped. Set no later than the ``ctl_retire`` of
+                                  the particle whose update wrapped, cleared by ``ctl_clear`` and by ``rst_n``
 ``drn_req``         in     1      read one line
 ``drn_line``        in     9      ``{component[1:0], k[2:0], j[2:0], h}``; component 0 x, 1 y, 2 z
-``drn_valid``       out    1      the line's data, in request order, at most 4 cycles after the request
+``drn_valid``       out    1      the line's data, in request order, in cycle n+4 for a request in cycle n
 ``drn_data``        out    256    node ``8h + n`` at bits ``32n+31:32n``
 ``bist_start``      in     1      pulse: run March C- on the twelve banks
 ``bist_done``       out    1      pulse: the test has ended
-``bist_fail``       out    1      result of the last test, held until the next start
+``bist_fail``       out    1      result of the last test, held until the next start, cleared by ``rst_n``
 ==================  =====  =====  ===================================================================
 
 Register ring
@@ -95,7 +100,8 @@ Address  Name             Access  Reset    Meaning
 0x02     ``CHARGE1``      RW      0        shadow charge of species 1
 0x03     ``CHARGE2``      RW      0        shadow charge of species 2
 0x04     ``CHARGE3``      RW      0        shadow charge of species 3
-0x05     ``TILE0``        RW      0        shadow tile map entry of partition 0: bit 6 enable, bits 5:0 global tile
+0x05     ``TILE0``        RW      0        shadow tile map entry of partition 0: bit 6 enable, bits 5:0 global tile,
+                                           bits 15:7 read as zero
 0x06     ``TILE1``        RW      0        partition 1, as ``TILE0``
 0x07     ``TILE2``        RW      0        partition 2
 0x08     ``TILE3``        RW      0        partition 3
@@ -120,14 +126,18 @@ Bit   Name                Meaning
 3     ``OVERFLOW``        a node sum wrapped in some partition (as of the last command's end)
 4     ``SEAM_OVERFLOW``   a seam addition wrapped during a drain (as of the last command's end)
 5     ``CLEAR_NEEDED``    particles are held off until a clear (as of the last command's end)
-6     ``BLOCKED``         after a ring reset, commands and shadow writes are refused until the core is idle
+6     ``BLOCKED``         after a ring reset, commands and shadow writes are refused until the core is
+                          idle, and falls one ring cycle after ``BUSY``
 ====  ==================  ==================================================================
 
-Bits 3 to 5, ``DROPPED`` and ``BIST_RESULT`` are taken from the core with
+Bits 2 to 5, ``DROPPED`` and ``BIST_RESULT`` are taken from the core with
 each command's acknowledge, so you read them after the command has ended.
 ``OVERFLOW``, ``SEAM_OVERFLOW`` and ``DROPPED`` are cleared by the clear
-command and by a core reset. A ring reset zeroes the ring's copies of them,
-the shadow registers and ``REFUSED``.
+command and by a core reset. A core reset also clears the BIST result, so
+``BIST_RESULT`` reads zero once the next command has ended. A clear keeps
+it. A ring reset zeroes the shadow registers, ``REFUSED``, ``STATUS`` bits 1
+to 5, ``DROPPED`` and ``BIST_RESULT``, and the copies taken from the core
+then read zero until the next command ends.
 
 The response to a request carries the request's address flit. Its data flit
 holds the written value or the value read. A ring write is answered with
@@ -155,13 +165,14 @@ Shadow writes while an apply is open              refused and counted in ``REFUS
 Shadow writes while no apply is open              take effect at the next apply only
 A particle offered in the first cycle after       not accepted: ``ptclN_ready`` stays low until a clear has ended
 ``rst_n`` is released
-A frame starting in the first two cycles after    discarded: the node waits for an idle cycle first
-``ring_rst_n`` is released
+A frame starting in the first three cycles after  discarded: the node leaves reset at the third edge, or the fourth
+``ring_rst_n`` is released                        when the release falls in the synchronizer's setup window, and then
+                                                  waits for an idle cycle
 A command in the first cycle after ``rst_n``      acknowledged as aborted if its request is high when the core leaves
 is released                                       reset; otherwise it runs
-A command after ``ring_rst_n`` while the core     refused with ``STATUS.BLOCKED`` until the core's busy level reads
-still runs the old one                            low
+A command after ``ring_rst_n`` while the core     refused with ``STATUS.BLOCKED`` until the core's busy and
+still runs the old one                            acknowledge levels read low
 Particles waiting while a command starts          the command waits until every accepted particle has retired; none
                                                   is accepted while it runs
-Particles after a drain, BIST or core reset       held off until a clear ends, so no clear erases them
+Particles after a drain, BIST or core reset       held off until a clear ends, so that clear does not erase them
 ================================================  =================================================================

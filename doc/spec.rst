@@ -45,19 +45,19 @@ Particle record
 
 A particle record is 128 bits.
 
-==========  ======  ================================================
-Bits        Field   Meaning
-==========  ======  ================================================
-15:0        x1      old position, x
-31:16       y1      old position, y
-47:32       z1      old position, z
-63:48       x2      new position, x
-79:64       y2      new position, y
-95:80       z2      new position, z
-101:96      tile    global tile number
-103:102     species index of the species charge
-127:104     --      ignored
-==========  ======  ================================================
+==========  =======  ================================================
+Bits        Field    Meaning
+==========  =======  ================================================
+15:0        x1       old position, x
+31:16       y1       old position, y
+47:32       z1       old position, z
+63:48       x2       new position, x
+79:64       y2       new position, y
+95:80       z2       new position, z
+101:96      tile     global tile number
+103:102     species  index of the species charge
+127:104     --       ignored
+==========  =======  ================================================
 
 Positions are signed 16-bit numbers with 5 integer and 11 fraction bits,
 in cell units and local to the tile named by ``tile``. A move is delivered
@@ -137,8 +137,9 @@ except for the one node of the segment that falls in bank 3 of its component
    P3 = (F << 8) - (sum of the other three contributions)
 
 so that the four contributions of a segment add up to exactly ``F x 256``.
-Deposited current is therefore exactly the flux moved, scaled by 2^8, and
-charge is conserved to the last bit.
+Deposited current is therefore exactly the flux moved, scaled by 2^8. The
+continuity equation holds at every node, to the rounding of each product,
+only for a segment that is still on at least one axis.
 
 A full-scale contribution is at most ``2^23`` in magnitude, which leaves
 8 bits of headroom in the 32-bit node currents: 256 full-scale
@@ -238,7 +239,7 @@ the same cycle. Every accepted particle retires exactly once, in order.
 A drain request ``drn_req`` with ``drn_line`` reads one x line segment of
 eight currents of one component from the four banks at once. The partition
 returns the line on ``drn_data`` with ``drn_valid``, in request order, with a
-fixed latency of at most four cycles and without back-pressure. Current of
+fixed latency of four cycles and without back-pressure. Current of
 node ``8h + n`` is at ``drn_data[32n+31:32n]``.
 
 ``bist_start`` runs the March C- test on the twelve banks. ``bist_done``
@@ -270,8 +271,7 @@ stream 0 carries tiles 0, 1, 2, 3, 0, ... and stream 1 carries tiles 2, 3, 0,
 to a single tile are conflict cases with lower rates.
 
 After a core reset, after a BIST and after a drain, both ``ptclN_ready``
-stay low until a clear has completed. No particle accepted before a clear
-is lost by that clear. Apply may run in that state.
+stay low until a clear has completed. Apply may run in that state.
 
 Commands
 ~~~~~~~~
@@ -383,9 +383,10 @@ A node acts only on a frame of exactly three flits. A frame of any other
 length is discarded whole, with no response. A node in reset drives
 ``ring_out_valid`` low. A node leaving reset discards flits until the next
 idle cycle, so a cut frame is never realigned and never taken for a header.
-A frame that starts in the first two cycles after ``ring_rst_n`` is
-released, while the reset synchronizer still holds the node, is therefore
-discarded.
+The reset synchronizer holds the node through the first two ``ring_clk``
+edges after ``ring_rst_n`` is released, so a frame that starts in the first
+three cycles is discarded and frames are taken from the fourth cycle on (the
+fifth when the release falls in the synchronizer's setup window).
 
 Ring writes go into shadow registers at ring speed. The apply command copies
 all of them into the core domain through one request and acknowledge
@@ -402,8 +403,9 @@ the command, and raises its acknowledge with its status word held stable
 (dropped count, overflow flags, clear-needed, BIST result). The ring side
 takes the acknowledge through a synchronizer, latches the status, and drops
 the request, and the core then drops the acknowledge. A third level,
-``busy`` (command running or acknowledge high), crosses from the core to the
-ring through a synchronizer whose flops have no reset.
+``busy`` (command running or acknowledge high, cleared by a core reset),
+crosses from the core to the ring through a synchronizer whose flops have no
+reset.
 
 Resets
 ------
@@ -415,40 +417,47 @@ scan flops have no asynchronous reset. The top passes the synchronized core
 reset to the partitions through registers beside their pins. While
 ``test_mode`` is 1 the synchronized resets are held inactive.
 
-==============  ====================  ==============================================================
-Reset           Minimum length        Effect
-==============  ====================  ==============================================================
-``rst_n``       16 ``clk`` cycles     core registers, router, partitions and drain reset; charges and
-                                      tile map zero (every tile disabled); banks keep their contents;
-                                      clear-needed set; ``ptclN_ready`` and ``cur_valid`` low
-``ring_rst_n``  8 ``ring_clk`` cycles shadow registers zero, ring state reset, ``ring_out_valid`` low,
-                                      the open command is forgotten on the ring side
-==============  ====================  ==============================================================
+==============  =====================  ==============================================================
+Reset           Minimum length         Effect
+==============  =====================  ==============================================================
+``rst_n``       16 ``clk`` cycles      core registers, router, partitions and drain reset; charges and
+                                       tile map zero (every tile disabled); banks keep their contents;
+                                       clear-needed set; ``ptclN_ready`` low from the third ``clk``
+                                       edge after the fall and ``cur_valid`` from the fourth
+``ring_rst_n``  8 ``ring_clk`` cycles  shadow registers zero, ring state reset, ``ring_out_valid`` low
+                                       from the third ``ring_clk`` edge after the fall, the open
+                                       command forgotten on the ring side
+==============  =====================  ==============================================================
 
-``clk`` must run during ``rst_n`` and ``ring_clk`` during ``ring_rst_n``.
-The lengths cover the synchronizer, the reset registers to the partitions
-and, for the ring, the time for the core's busy level to cross.
+Each of these outputs falls one edge later when the reset's fall lands in
+the synchronizer's setup window. ``clk`` must run during ``rst_n`` and
+``ring_clk`` during ``ring_rst_n``. The lengths cover the synchronizer, the reset registers to
+the partitions and, for the ring, the time for the core's busy level to
+cross.
 
-A core reset alone during a command ends the command on the core side. A
-request that is still high when the core leaves reset is acknowledged as
-aborted without running (``STATUS.ABORTED``), so a drain is never restarted
-by a reset. The host must send apply and clear after a core reset.
+A core reset alone during a command ends the command on the core side. An
+acknowledge that is up when the reset starts stays up, with its status word,
+until the ring drops the request, so the ring reads that command's own
+status. A request that is still high when the core leaves reset with no
+acknowledge up is acknowledged as aborted without running
+(``STATUS.ABORTED``), so a drain is never restarted by a reset. The host
+must send apply and clear after a core reset.
 
 A ring reset alone leaves the core running. After it, the ring side refuses
-commands and shadow writes until the synchronized busy level reads low, so
-a new command can never take the acknowledge of an old one. The core ends
-its command normally and its acknowledge falls unseen.
+commands and shadow writes until the synchronized busy and acknowledge
+levels read low, so a new command can never take the acknowledge of an old
+one. The core ends its command normally and its acknowledge falls unseen.
 
 Clocks and modes
 ----------------
 
-======================  ==========  ==============================================
-Clock                   Period      Use
-======================  ==========  ==============================================
-``clk``                 0.943 ns    core: particle path, partitions, drain, BIST
-``ring_clk``            10 ns       register ring and shadow registers
-``scan_clk``            10 ns       scan shift in both domains
-======================  ==========  ==============================================
+======================  ===============  ==============================================
+Clock                   Period           Use
+======================  ===============  ==============================================
+``clk``                 0.943 ns         core: particle path, partitions, drain, BIST
+``ring_clk``            10 ns or longer  register ring and shadow registers
+``scan_clk``            10 ns            scan shift in both domains
+======================  ===============  ==============================================
 
 ``ring_clk`` and ``scan_clk`` are asynchronous to ``clk``. In the functional
 mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift mode
