@@ -188,7 +188,7 @@ RTL freeze
 
 The RTL was frozen at commit 6fe0a46, again at commit 765628c after the
 first two changes in the tables below, again after the third, at the
-commit that carries it, and again at commit 5fcb020 after the last four:
+commit that carries it, and again at commit 619e6ad after the last four:
 rtl/, design.json and designs/cdep_tile.json do not change after that. The
 drain change above was made for the top's timing, and the one before it
 armed the drain's assertions once reset has acted (b2a500e), for the

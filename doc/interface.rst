@@ -2,14 +2,13 @@ Interface
 =========
 
 This is what you see at the ports and registers of the deposition block and
-of its partition. The function behind them is in the specification
-(doc/spec.rst). Times are in cycles of the port's clock.
+of its partition. The function behind them is in the specification. Times are in cycles of the port's clock.
 
 Top-level ports
 ---------------
 
 Every port is on the west edge. The order of the pins along the edge is in
-the integration notes (doc/integration.rst).
+the Integration notes, section West-edge port order.
 
 =====================  =====  =====  ==========  ============================================
 Port                   Dir    Width  Clock       Meaning

@@ -16,8 +16,8 @@ placed four times. The top level ``cdep_top`` routes particles, sums the
 seams between the tiles, drains the grid and holds the register ring.
 
 This document is the specification. Port and register tables, and the
-outcome wherever two requests meet on one resource, are in the interface
-description (doc/interface.rst). The bit-exact reference model is
+outcome wherever two requests meet on one resource, are in the Interface
+document. The bit-exact reference model is
 ``tb/cdep_model_pkg.sv``.
 
 Grid and tiles
