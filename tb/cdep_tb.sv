@@ -475,7 +475,10 @@ module cdep_tb;
       end
     end
     if (last !== (beat_index == BEATS - 1)) fail($sformatf("cur_last is %b on beat %0d", last, beat_index));
-    if (last) last_seen = 1;
+    if (last) begin
+      last_seen = 1;
+      last_beat_cycle = cycle;
+    end
     beat_index++;
   endfunction
 
@@ -887,27 +890,66 @@ module cdep_tb;
   endtask
 
   // resets
-  bit core_reset_checks = 1'b1;
+  bit     core_reset_checks = 1'b1;
+  int     reset_live_stream [2] = '{0, 0};
+  int     reset_live_cur = 0;
+  longint reset_fall_cycle = -1;
+  longint last_beat_cycle = -1;
 
+  // Edge n counts the clk edges after rst_n falls. The router is in reset from edge 4 and the drain from edge 5,
+  // so no particle may move at edge 4 or later, and no current beat at edge 5 or later.
   task automatic core_reset(input int length = 16);
     int low_ready;
     int high_valid;
+    int late_particles [2];
+    int late_beats;
+    int first_late;
+    logic [1:0] live;
+    bit live_cur;
     @(posedge clk);
+    reset_fall_cycle = cycle;
     #(drive_delay) rst_n = 1'b0;
     hold_check = 0;
     low_ready = 0;
     high_valid = 0;
-    for (int n = 0; n < length; n++) begin
+    late_particles = '{0, 0};
+    late_beats = 0;
+    first_late = 0;
+    live = 2'b00;
+    live_cur = 0;
+    for (int n = 1; n <= length; n++) begin
       @(posedge clk);
-      if (n >= length - 8) begin
+      if (n > length - 8) begin
         if (stream_ready != 2'b00) low_ready++;
         if (cur_valid) high_valid++;
+      end
+
+      // Count beats that move at each edge
+      for (int s = 0; s < 2; s++) begin
+        if (stream_valid[s] && stream_ready[s]) begin
+          if (n < 4) live[s] = 1'b1;
+          else begin
+            late_particles[s]++;
+            if (first_late == 0) first_late = n;
+          end
+        end
+      end
+      if (cur_valid && cur_ready) begin
+        if (n < 5) live_cur = 1;
+        else late_beats++;
       end
     end
     #(drive_delay) rst_n = 1'b1;
     if (core_reset_checks && (low_ready > 0 || high_valid > 0))
       fail($sformatf("during a core reset of %0d cycles: ptclN_ready high in %0d and cur_valid high in %0d of the last 8 cycles",
                      length, low_ready, high_valid));
+    if (core_reset_checks && (late_particles[0] > 0 || late_particles[1] > 0))
+      fail($sformatf("core reset: particles moved at clk edge 4 or later after rst_n fell (%0d on stream 0, %0d on stream 1, first at edge %0d)",
+                     late_particles[0], late_particles[1], first_late));
+    if (core_reset_checks && late_beats > 0)
+      fail($sformatf("core reset: %0d current beats moved at clk edge 5 or later after rst_n fell", late_beats));
+    for (int s = 0; s < 2; s++) if (live[s]) reset_live_stream[s]++;
+    if (live_cur) reset_live_cur++;
     for (int p = 0; p < 4; p++) begin
       core_map[p] = 0;
       core_charge[p] = 0;
@@ -1577,6 +1619,41 @@ module cdep_tb;
     drop_group("core reset zeroes the tile map (every tile disabled)", records, 6);
     restore("after core reset");
 
+    progress("resets: core resets in traffic on both streams at eight phases");
+    // Keep this loop rolled, as its body expands every call inline.
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 8; phase++) begin
+      start_traffic(200);
+      repeat (150 + phase) @(posedge clk);
+      core_reset(16);
+      flush_streams();
+      wait_streams_idle();
+      wait_not_busy("core reset in traffic", status);
+      restore($sformatf("core reset in traffic at phase %0d", phase), 0);
+    end
+    report(reset_live_stream[0] >= 4 && reset_live_stream[1] >= 4, "core resets in traffic found both streams moving up to edge 3",
+           $sformatf("stream 0 in %0d, stream 1 in %0d of the resets", reset_live_stream[0], reset_live_stream[1]));
+
+    progress("resets: core resets during a drain with cur_ready high at six phases");
+    // Keep this loop rolled, as its body expands every call inline.
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 6; phase++) begin
+      arm_drain(0);
+      command_write(DRAIN, refused);
+      wait (beat_index >= 60);
+      repeat (phase) @(posedge clk);
+      core_reset(16);
+      earlier = beat_index;
+      repeat (100) @(posedge clk);
+      report(beat_index == earlier && !cur_valid, $sformatf("core reset at phase %0d of a flowing drain: no beat after the reset", phase),
+             $sformatf("%0d beats after", beat_index - earlier));
+      wait_not_busy("drain cut by core reset", status);
+      drain_armed = 0;
+      restore($sformatf("core reset at phase %0d of a drain", phase), 0);
+    end
+    report(reset_live_cur > 0, "core resets during a flowing drain found beats moving up to edge 4",
+           $sformatf("in %0d of 6 resets", reset_live_cur));
+
     progress("resets: ring reset alone in mid-traffic, 8 cycles");
     start_traffic(400);
     repeat (200) @(posedge clk);
@@ -1734,13 +1811,51 @@ module cdep_tb;
     transfer_sweep();
   endtask
 
+  // outcomes of a core reset at a command's end
+  int outcome_own = 0;
+  int outcome_aborted = 0;
+  int outcome_wrong = 0;
+
+  function automatic void clear_outcomes();
+    outcome_own = 0;
+    outcome_aborted = 0;
+    outcome_wrong = 0;
+  endfunction
+
+  // Drop six unmapped particles, so that the command's own DROPPED differs from the aborted one
+  task automatic preload_dropped();
+    for (int n = 0; n < 3; n++) begin
+      push_particle(0, make_record(63, 4096, 4096, 4096, 4196, 4096, 4096, 0));
+      push_particle(1, make_record(62, 4096, 4096, 4096, 4196, 4096, 4096, 0));
+    end
+    wait_streams_idle();
+    repeat (40) @(posedge clk);
+  endtask
+
+  // Read the status once BUSY falls and match it with the command's own outcome or the aborted one
+  task automatic reset_outcome(input string label, input logic [15:0] own_status, input logic [15:0] own_bist,
+                               output logic [15:0] status);
+    logic [15:0] dropped, bist;
+    wait_not_busy(label, status);
+    ring_read(ADDRESS_DROPPED, dropped);
+    ring_read(ADDRESS_BIST, bist);
+    if (status === own_status && dropped === 16'd6 && bist === own_bist) begin
+      outcome_own++;
+    end else if (status === 16'h0024 && dropped === 16'd0 && bist === 16'h0000) begin
+      outcome_aborted++;
+    end else begin
+      outcome_wrong++;
+      report(0, label, $sformatf("STATUS 0x%04h DROPPED %0d BIST_RESULT 0x%04h, neither its own 0x%04h, 6, 0x%04h nor aborted 0x0024, 0, 0x0000",
+                                 status, dropped, bist, own_status, own_bist));
+    end
+  endtask
+
   // Resets at each cycle of an apply handshake.
   task automatic transfer_sweep();
     logic [15:0] status;
     bit refused;
     longint data_cycle;
     int transfer_cycles;
-    int aborted_count;
     int step;
     logic [6:0] map [4];
 
@@ -1756,11 +1871,12 @@ module cdep_tb;
     progress($sformatf("resets: an apply is open for about %0d clk cycles after its data flit", transfer_cycles));
 
     // Step one clk cycle through the handshake itself and four through the status polls behind it.
-    aborted_count = 0;
+    clear_outcomes();
     step = 1;
     for (int offset = -8; offset <= transfer_cycles; offset += step) begin
       if (offset >= 64) step = 4;
       start_traffic(2);
+      preload_dropped();
       @(posedge ring_clk);
       begin
         longint target;
@@ -1773,15 +1889,19 @@ module cdep_tb;
           end
         join
       end
-      wait_not_busy($sformatf("core reset at offset %0d of an apply", offset), status);
-      if (status[2]) aborted_count++;
+      reset_outcome($sformatf("core reset at offset %0d of an apply", offset), 16'h0000, 16'h0000, status);
       if (status[6] || status[0]) fail($sformatf("core reset at offset %0d of an apply: STATUS 0x%04h", offset, status));
       flush_streams();
       wait_streams_idle();
       no_accept = 0;
       restore($sformatf("core reset at offset %0d", offset), 0);
     end
-    report(1, "core reset at each cycle of an apply handshake recovers", $sformatf("%0d of the cases aborted", aborted_count));
+    report(outcome_wrong == 0 && outcome_own > 0 && outcome_aborted > 0,
+           "core reset at each cycle of an apply handshake leaves the apply's own status or the aborted one",
+           $sformatf("%0d own, %0d aborted, %0d neither", outcome_own, outcome_aborted, outcome_wrong));
+
+    drain_end_sweep();
+    bist_end_sweep();
 
     for (int offset = 0; offset <= 10; offset++) begin
       @(posedge ring_clk);
@@ -1820,6 +1940,107 @@ module cdep_tb;
     start_traffic(300);
     wait_streams_idle();
     run_command(DRAIN, "after reset sweep");
+  endtask
+
+  // Stall the last beat of a drain, release it, and start a core reset a set number of cycles after it moves.
+  task automatic drain_end_sweep();
+    logic [15:0] status;
+    bit refused;
+
+    progress("resets: core reset at each cycle around the last beat of a drain");
+    clear_outcomes();
+    // Keep this loop rolled, as its body expands every call inline.
+    /*verilator unroll_disable*/
+    for (int offset = -6; offset <= 34; offset++) begin
+      string label;
+      int distance;
+      preload_dropped();
+      stall_beat = BEATS - 1;
+      arm_drain(0);
+      last_beat_cycle = -1;
+      command_write(DRAIN, refused);
+      wait (beat_index == BEATS - 1 && cur_valid);
+
+      // Raise cur_ready after edge 8, so that the last beat moves at edge 10
+      fork
+        begin
+          repeat (8) @(posedge clk);
+          #(drive_delay / 2) stall_beat = -1;
+        end
+        begin
+          repeat (9 + offset) @(posedge clk);
+          core_reset(16);
+        end
+      join
+      distance = (last_beat_cycle >= 0) ? int'(reset_fall_cycle - last_beat_cycle) : offset;
+      if (distance < 0) label = $sformatf("core reset %0d cycles before the last beat of a drain", -distance);
+      else label = $sformatf("core reset %0d cycles after the last beat of a drain", distance);
+      reset_outcome(label, 16'h0020, 16'h0000, status);
+      restore(label, 0);
+    end
+    report(outcome_wrong == 0 && outcome_own > 0 && outcome_aborted > 0,
+           "core reset at each cycle around the end of a drain leaves the drain's own status or the aborted one",
+           $sformatf("%0d own, %0d aborted, %0d neither", outcome_own, outcome_aborted, outcome_wrong));
+  endtask
+
+  // Find where a BIST's outcome under a core reset turns from aborted to its own, then step one cycle at a time around it.
+  task automatic bist_end_sweep();
+    logic [15:0] status;
+    bit refused;
+    longint data_cycle;
+    int low, high, offset, last;
+    bit searching;
+
+    progress("resets: calibrating the length of a BIST");
+    preload_dropped();
+    @(posedge ring_clk);
+    command_write(BIST, refused, 1);
+    data_cycle = ring_data_cycle;
+    wait_not_busy("BIST calibration", status);
+    high = int'(cycle - data_cycle) + 60;
+    clear_needed_state = 1;
+    grid_valid = 0;
+    restore("after BIST calibration", 0);
+    progress($sformatf("resets: a BIST is open for about %0d clk cycles after its data flit", high - 60));
+
+    clear_outcomes();
+    low = 0;
+    searching = 1;
+    last = 0;
+    offset = 0;
+    // Keep this loop rolled, as its body expands every call inline.
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 100; trial++) begin
+      if (searching && high - low <= 1) begin
+        searching = 0;
+        offset = high - 6;
+        last = high + 34;
+        progress($sformatf("resets: a core reset at %0d cycles after the BIST's data flit is the first not aborted", high));
+      end
+      if (searching) offset = (low + high) / 2;
+      else if (offset > last) break;
+      preload_dropped();
+      @(posedge ring_clk);
+      begin
+        longint target;
+        target = cycle + $rtoi(30.0 / period_ns) + offset;
+        fork
+          command_write(BIST, refused, 1);
+          begin
+            while (cycle < target) @(posedge clk);
+            core_reset(16);
+          end
+        join
+      end
+      reset_outcome($sformatf("core reset at offset %0d of a BIST", offset), 16'h0020, 16'h8000, status);
+      restore($sformatf("core reset at offset %0d of a BIST", offset), 0);
+      if (!searching) offset++;
+      else if (status[2]) low = offset;
+      else high = offset;
+    end
+    report(!searching && offset > last && outcome_wrong == 0 && outcome_own > 0 && outcome_aborted > 0,
+           "core reset at each cycle around the end of a BIST leaves the BIST's own status or the aborted one",
+           $sformatf("%0d own, %0d aborted, %0d neither", outcome_own, outcome_aborted, outcome_wrong));
   endtask
 
   // Read every register and compare with the mirrors and reset values.
@@ -1862,6 +2083,58 @@ module cdep_tb;
 
   // ring
   int refused_codes [4] = '{0, 5, 7, 16'hFFFF};
+
+  // frame kinds for back-to-back pairs
+  localparam int PAIR_KINDS = 7;
+  logic [15:0] pair_flits [PAIR_KINDS][4] = '{
+    '{16'h0000, 16'h000E, 16'hABCD, 16'h0000},
+    '{16'h4000, 16'h0001, 16'h0BAD, 16'h0000},
+    '{16'h0004, 16'h0002, 16'hBEEF, 16'h0000},
+    '{16'h4003, 16'h0001, 16'h7E57, 16'h0000},
+    '{16'hC000, 16'h0002, 16'hDA9A, 16'h0000},
+    '{16'h4000, 16'h0001, 16'h0BAD, 16'h0BAE},
+    '{16'h4000, 16'h0001, 16'h0000, 16'h0000}};
+  int pair_lengths [PAIR_KINDS] = '{3, 3, 3, 3, 3, 4, 2};
+  logic [47:0] pair_responses [PAIR_KINDS] = '{
+    48'hABCD_000E_8000, 48'h5555_0001_C000, 48'hBEEF_0002_0003, 48'h7E57_0001_4002, 48'hDA9A_0002_C000, 48'h0, 48'h0};
+  string pair_names [PAIR_KINDS] = '{"own write", "own read", "write for a later node", "read for a later node",
+                                     "read response", "four-flit own read", "two-flit own read"};
+
+  // Drive two frames straight onto ring_in with gap idle cycles between them, then compare every frame that leaves.
+  task automatic ring_pair(input int first, input int second, input int gap, output bit ok, output string detail);
+    int kinds [2];
+    logic [47:0] expected [$];
+    kinds = '{first, second};
+    for (int f = 0; f < 2; f++) if (pair_lengths[kinds[f]] == 3) expected.push_back(pair_responses[kinds[f]]);
+    ring_flush();
+    @(posedge ring_clk);
+    for (int f = 0; f < 2; f++) begin
+      for (int n = 0; n < pair_lengths[kinds[f]]; n++) begin
+        #1;
+        ring_in_valid = 1'b1;
+        ring_in_data = pair_flits[kinds[f]][n];
+        @(posedge ring_clk);
+      end
+      #1;
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'h0;
+      repeat (gap) @(posedge ring_clk);
+    end
+    repeat (12) @(posedge ring_clk);
+
+    ok = (ring_frames.size() == expected.size());
+    detail = "";
+    foreach (expected[n]) begin
+      logic [63:0] frame;
+      frame = (n < ring_frames.size()) ? ring_frames[n] : 64'h0;
+      if (frame[47:0] != expected[n]) ok = 0;
+      detail = {detail, $sformatf(" %04h %04h %04h (expected %04h %04h %04h)", frame[15:0], frame[31:16], frame[47:32],
+                                  expected[n][15:0], expected[n][31:16], expected[n][47:32])};
+    end
+    if (ring_frames.size() != expected.size())
+      detail = {detail, $sformatf(" %0d frames left, expected %0d", ring_frames.size(), expected.size())};
+    ring_flush();
+  endtask
   logic [15:0] passing_headers [6] = '{16'h8001, 16'h80FF, 16'hA07F, 16'hC080, 16'hE0AA, 16'hC000};
   logic [15:0] reserved_headers [5] = '{16'h8405, 16'hDF00, 16'hB100, 16'h1F02, 16'h4A01};
 
@@ -1970,6 +2243,34 @@ module cdep_tb;
     ring_read(ADDRESS_CHARGE + 1, value);
     report(value == shadow_charge[1], "a two-flit frame writes nothing", $sformatf("CHARGE1 0x%04h", value));
     read_all_registers("after frames of the wrong length");
+
+    progress("ring: every pair of frame kinds back to back, with one and with two idle cycles between them");
+    write_shadow(ADDRESS_CHARGE, 16'h5555);
+    write_shadow(ADDRESS_CHARGE + 1, 16'h6666);
+    begin
+      int wrong [3];
+      wrong = '{0, 0, 0};
+      // Keep this loop rolled, as its body expands every call inline.
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 2 * PAIR_KINDS * PAIR_KINDS; index++) begin
+        int gap, first, second;
+        bit ok;
+        string detail;
+        gap = 1 + index / (PAIR_KINDS * PAIR_KINDS);
+        first = (index / PAIR_KINDS) % PAIR_KINDS;
+        second = index % PAIR_KINDS;
+        ring_pair(first, second, gap, ok, detail);
+        if (!ok) begin
+          wrong[gap]++;
+          $display("  %s then %s, %0d idle: left as%s", pair_names[first], pair_names[second], gap, detail);
+        end
+      end
+      report(wrong[1] == 0, "ring: both frames of every back-to-back pair leave correctly with one idle cycle between them",
+             $sformatf("%0d of %0d pairs wrong", wrong[1], PAIR_KINDS * PAIR_KINDS));
+      report(wrong[2] == 0, "ring: both frames of every back-to-back pair leave correctly with two idle cycles between them",
+             $sformatf("%0d of %0d pairs wrong", wrong[2], PAIR_KINDS * PAIR_KINDS));
+    end
+    read_all_registers("after back-to-back pairs");
 
     progress("ring: R7 ring reset released at each flit of a frame");
     for (int offset = -3; offset <= 5; offset++) begin
@@ -2512,7 +2813,7 @@ module cdep_tb;
       "hazards": cycle_limit = 40000;
       "faces": cycle_limit = 40000;
       "limits": cycle_limit = 120000;
-      "resets": cycle_limit = 400000;
+      "resets": cycle_limit = 1200000;
       "ring": cycle_limit = 120000;
       "drain_seams": cycle_limit = 60000;
       "bist": cycle_limit = 80000;
