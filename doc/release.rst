@@ -7,7 +7,10 @@ by run signoff-9: one ``make signoff`` in a clean clone with an empty
 ``--record`` and with ``--release``. One own check fails: the top's static
 IR drop with each partition's current drawn at its own supply joints
 (top-ir), so the design is not signed off as the statement of work asks.
-The commits after 39160b9 change only records and documents.
+The commits from 39160b9 to f3b83e2 change only records and documents.
+Release 1.1 does not contain the later changes to the ring node, the
+status handshake under a core reset and the ready and valid registers
+(commit 619e6ad, design review, section RTL freeze).
 
 The run
 -------

@@ -60,3 +60,5 @@ signoff-9,39160b9,cdep_top,signoff,20604,0.0106,0.0,0.0038,0,0,3043,86.3
 signoff-9-release,39160b9,cdep_tile,signoff --release,,,,,,,,
 signoff-9-release,39160b9,cdep_top,signoff --release,,,,,,,,
 top-tree-check-1,39160b9,cdep_top,cts,,,,,,,,
+signoff-10,77cdd58,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
+signoff-10,77cdd58,cdep_top,signoff,20717,0.0067,0.0,0.0085,0,0,3073,86.4

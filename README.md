@@ -13,26 +13,30 @@ placed four times. The top `cdep_top` routes particles to the partitions,
 sums the seam nodes that neighbouring tiles share through four 256x64
 buffers, drains the grid and holds the ring and the clock-domain crossings.
 
-![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-9, commit 39160b9; make picture-top)](runs/cdep_top_layout.png)
+![Routed top level by unit: the four partitions with their twelve banks each, the spine's router, drain and ring, and the four seam buffers at the spine's east end (run signoff-10, commit 77cdd58; make picture-top)](runs/cdep_top_layout.png)
 
 ## Status
 
-Both levels reach **SIGNOFF PASS** from one clean `make signoff`: run
-signoff-9 (runs/signoff-9.rst), a clean clone of commit 39160b9 with an
-empty `build/`, 3 h 25 min, uninterrupted, `signoff run --record` at both
-levels. Every own check passes except the top's static IR drop, which is
-above its share of the limit, so the design is **not signed off** as the
-statement of work asks.
+Both levels reach **SIGNOFF PASS** from `make signoff`: run signoff-10
+(runs/signoff-10.rst), a clone of commit 77cdd58 (RTL as of 619e6ad) that
+started with an empty `build/`, `signoff run --record` at both levels. The
+clone first built the partition with `make final-tile views-tile` at
+169ccdd, whose partition inputs are the same, and `make signoff` at
+77cdd58 then rebuilt the top from synthesis and signed off both levels.
+Every own check passes except the top's static IR drop, which is above its
+share of the limit, so the design is **not signed off** as the statement
+of work asks.
 
-- Partition `cdep_tile`: **SIGNOFF PASS** (28 checks). Its databases and
-  views are those of runs signoff-7 and signoff-8.
-- Top `cdep_top`: **SIGNOFF PASS** (30 checks). Its databases from
-  placement to GDS have the checksums of trial top-fix-4
-  (runs/top-fix-4.rst), whose far-register clock buffer closed the one
-  clock-slew miss of signoff-8 (82.2 ps at TT, now 32.5 ps).
-- Own checks: scan shift at both levels, four-state, bank assertion, flat
-  timing (both modes, slow and fast), SLVT share, utilization and
-  channels, and mbist-netlist PASS. top-ir FAIL at 2.29% VDD / 2.50% VSS
+- Partition `cdep_tile`: **SIGNOFF PASS** (28 checks). Its views have the
+  checksums of runs signoff-8 and signoff-9, and its figures are theirs.
+- Top `cdep_top`: **SIGNOFF PASS** (30 checks), laid out again for the
+  four repairs of 619e6ad and 169ccdd: the ring's data flit with one idle
+  cycle between frames, the status word under a core reset, ready and
+  `cur_valid` at the edge at which a core reset acts, and two flow
+  scripts that no stage stamp hashed (doc/design_review.rst, RTL freeze).
+- Own checks: stage stamps, scan shift at both levels, four-state, bank
+  assertion, flat timing (both modes, slow and fast), SLVT share,
+  utilization and channels, and mbist-netlist PASS. top-ir FAIL at 2.29% VDD / 2.50% VSS
   against 1.4% (estimate, open in signoff/pending). Four attempts on the
   grid, the bumps and the partition's M7 are recorded in runs/top-ir-1.rst
   and runs/top-ir-2.rst: M8 and M9 are at the densest grid the kit's DRC
@@ -51,34 +55,35 @@ statement of work asks.
   the top's 2,516 hold buffers follow the particle data inputs, whose
   minimum input delay of 0 is taken at the port registers' mean clock
   arrival (runs/top-fix-4.rst).
+  The testbench's reset and ring-pair checks leave the cases listed in
+  tb/README.rst open.
 - Three mutants of the top's draw survive. They change no port in any
   bench run (runs/top-mutants-1.rst, tb/README.rst).
 - Release 1.1 (doc/release.rst) is the design of commit 39160b9, built by
-  run signoff-9; `signoff run --release` gives SIGNOFF PASS at both levels
-  (29 and 31 checks) on that run's databases. Release 1.0 was commit
+  run signoff-9, and carries the four faults that 619e6ad and 169ccdd
+  mend. No release has been made of run signoff-10. Release 1.0 was commit
   7a4e91e (run signoff-5).
-- RTL frozen at the commit recorded in doc/design_review.rst, section RTL
-  freeze; nothing in the RTL changed since.
+- RTL frozen at 619e6ad (doc/design_review.rst, section RTL freeze).
 
 Sign-off is the installed command `signoff`; only SIGNOFF PASS at every
 level signs the design off. The project's own checks are in scripts/ and
 run by `make` targets of checks.mk.
 
-| Target (Requirements, section 4) | Partition (signoff-9) | Top (signoff-9) |
+| Target (Requirements, section 4) | Partition (signoff-10) | Top (signoff-10) |
 |---|---|---|
 | Sign-off verdict | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
-| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.6 ps SS, +184.0 TT, +227.4 FF; shift +5.72 ns | func +10.6 ps SS, +131.1 TT, +182.1 FF; shift +0.897 ns |
-| Hold, 8 ps, also at FF | func +19.4 ps SS, +13.4 TT, +7.4 FF; shift the same | func +16.6 ps SS, +7.0 TT, +3.8 FF; shift the same |
-| Flat timing across the hierarchy (`make flat-timing`) | -- | PASS: func setup +11 ps SS, hold +4 ps FF; shift setup +0.897 ns SS, hold +8 ps FF |
-| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 12.7%; 22.6% over the block |
-| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.3% with the partitions |
-| Cells | 48,933 at synthesis, 52,882 placed | 15,045 at synthesis, 20,604 placed, 194,029 with the partitions |
+| Setup at SS, 0.943 ns, 5% OCV, 30 ps | func +11.6 ps SS, +184.0 TT, +227.4 FF; shift +5.72 ns | func +6.7 ps SS, +132.1 TT, +182.4 FF; shift +0.894 ns |
+| Hold, 8 ps, also at FF | func +19.4 ps SS, +13.4 TT, +7.4 FF; shift the same | func +37.5 ps SS, +21.9 TT, +8.5 FF; shift +13.7 SS, +11.9 TT, +8.5 FF |
+| Flat timing across the hierarchy (`make flat-timing`) | -- | PASS: func setup +7 ps SS, hold +7 ps FF; shift setup +0.894 ns SS, hold +8 ps FF |
+| SLVT at most 28% of cells (`make slvt-share`) | 23.6% | 15.5%; 22.8% over the block |
+| Partition 2:1 at 52% utilization | 207.792 x 103.680 um (21,544 um2), 52.2% | die 423.63 x 251.91 um (106,717 um2), 86.4% with the partitions |
+| Cells | 48,933 at synthesis, 52,882 placed | 15,201 at synthesis, 20,717 placed, 194,176 with the partitions |
 | Top plain channels at most 12 um, spine (`make utilization`) | -- | 8.04 um channel, spine 44.55 um |
 | Signals to M6 (partition), M7 (top) | routed, 0 violations | routed, 0 violations |
-| DRC, LVS | 0 (64,664 stock markers not judged), pass | 0 (751,693 stock markers not judged), pass |
-| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | clk 32.4 ps SS, 25.6 TT, 21.8 FF; ring_clk 24.1 ps; clock slew 32.5 ps TT |
+| DRC, LVS | 0 (64,664 stock markers not judged), pass | 0 (764,912 stock markers not judged), pass |
+| Port-register skew, 5% of the period (47.15 ps) | 15.1 ps | clk 20.4 ps SS, 16.7 TT, 14.8 FF; ring_clk 12.6 ps SS; clock slew 35.9 ps TT |
 | Static IR, 3% at 1.25 x peak (1.0% partition, 1.4% top) | 0.399% (estimate) | 1.10% VDD / 1.18% VSS in sign-off's model; **2.29% / 2.50% own check** (estimate, open) |
-| Power at the workload | 116.3 mW (estimate) | 483.1 mW with the partitions (estimate) |
+| Power at the workload | 116.3 mW (estimate) | 483.2 mW with the partitions (estimate) |
 | Bank write at most 4 cycles after its read | 3 cycles, assertion never fires | same |
 | Sustained rate | -- | 2,000 particles per 1,000 cycles |
 | Memory BIST on the final netlist (`make mbist-netlist`) | -- | clean run 0x8000, injected faults 0x8018 reported |
@@ -102,19 +107,23 @@ scratch folder before you start.
 | `make unit-tests` | unit tests of the bank loop, the front end, the partition, the BIST and the top |
 | `make place-tile`, `make final-tile`, `make views-tile` | the partition through placement, to GDS, and its views for the top (a timing view a corner, each in a session of its own) |
 | `make place-top`, `make cts-top`, `make final-top` | the top through placement, its clock tree, and to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 25 min in run signoff-9, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 25 min from an empty `build/` in run signoff-9, outside CI |
 | `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC a mode for each level, with a checksummed manifest (doc/integration.rst) |
 | `make ir-maps`, `make picture-top` | the drop maps and the layout picture in runs/ |
 | `make grid-trial-top` | the drop of the placed top's grid with each partition drawn at its power, an estimate to judge a grid change before routing |
 | `make checks` (or `make stamps`, `scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`, `slvt-share`, `utilization`, `bank-assert`) | the project's own checks |
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
-files by content, configuration files by section). Databases, netlists and
+files by content, configuration files by section), and `make stamps` checks
+that every script a stage runs is among them. Databases, netlists and
 reports stay under `build/`, which is never committed. The figures above
-were built by `make signoff` in a clean clone of this repository (run
-signoff-9, runs/signoff-9.rst), and `make handoff` collected the hand-off
-views from that run's build folder (manifest runs/handoff-signoff-9.csv).
-Release 1.0's were from run signoff-5 (runs/handoff-signoff-5.csv).
+were built by `make final-tile views-tile` and then `make signoff` in one
+clone of this repository that started with an empty `build/` (run
+signoff-10, runs/signoff-10.rst; 1 h 19 min and 2 h 50 min), and `make
+handoff` collected the hand-off views from that run's build folder
+(manifest runs/handoff-signoff-10.csv). Release 1.1's were from run
+signoff-9 (runs/handoff-signoff-9.csv) and release 1.0's from run
+signoff-5 (runs/handoff-signoff-5.csv).
 
 ## Documents
 
