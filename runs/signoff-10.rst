@@ -147,7 +147,9 @@ Wall time
    make signoff  2 h 50 min 14 s (13:09 to 15:59 UTC)
 
 The partition's build shared the machine with the bench and mutant runs
-of this work and with CI (4 threads) from 12:19 to 12:46. The stage-time
+of this work and with CI (4 threads) from 12:19 to 12:46. ``make handoff``
+(2 threads) and ``make ir-maps`` ran beside the last own check,
+mbist-netlist. The stage-time
 script ran while ``make handoff`` was writing its views, so its total for
 the partition in ``build/stage_times.txt`` counts a handoff session as a
 stage. The figures above add the partition's stages by hand.
