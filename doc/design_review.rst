@@ -222,8 +222,8 @@ Changes after the freeze:
        cycles deep, so four reset cycles in a row clear it.
 
 The registers of these three changes only feed assertions, so synthesis
-removes them. The four changes below are functional and were laid out again
-at both levels.
+removes them. The five changes below are functional. The first four were
+laid out again at both levels, the last at the top, whose flow it changes.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +250,12 @@ at both levels.
        acts.
      - The same timing as the ready registers, at the drain's output
        stream.
+   * - The drain's clock gate opens while ``control_rst_n``, the drain's
+       early reset, is low, as well as while the drain's reset is low.
+     - From a start state with the gate closed (at power-up or on leaving
+       scan), the early clear of ``cur_valid`` got no clock edge, so
+       ``cur_valid`` could still be high, with ``cur_ready`` high, at the
+       edge at which the drain resets.
 
 Implementation changes after release 1.0
 ----------------------------------------

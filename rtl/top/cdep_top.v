@@ -214,7 +214,9 @@ module cdep_top (
     .idle         (router_idle)
   );
 
-  // Gate the clocks of the drain, the BIST and the seam buffers while idle
+  // Gate the clocks of the drain, the BIST and the seam buffers while idle. The drain's gate
+  // opens while control_rst_n (the drain's rst_next_n) is low as well as drain_rst_n, so that
+  // the early clear of cur_valid acts at the edge before the drain's reset from any start state
   reg  drain_enable;
   reg  bist_enable;
   wire drain_clock;
@@ -223,7 +225,7 @@ module cdep_top (
 
   cdep_clock_gate u_drain_gate (
     .clk         (core_clock),
-    .enable      (drain_enable || !drain_rst_n),
+    .enable      (drain_enable || !drain_rst_n || !control_rst_n),
     .test_enable (scan_en),
     .gclk        (drain_clock)
   );
