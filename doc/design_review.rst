@@ -188,8 +188,9 @@ RTL freeze
 
 The RTL was frozen at commit 6fe0a46, again at commit 765628c after the
 first two changes in the tables below, again after the third, at the
-commit that carries it, and again at commit 619e6ad after the last four:
-rtl/, design.json and designs/cdep_tile.json do not change after that. The
+commit that carries it, again at commit 619e6ad after the next four, and
+again at commit 1c360ee after the last: rtl/, design.json and
+designs/cdep_tile.json do not change after that. The
 drain change above was made for the top's timing, and the one before it
 armed the drain's assertions once reset has acted (b2a500e), for the
 partition's gate simulation. A later change to the RTL needs a reason from a report, a review
@@ -222,8 +223,8 @@ Changes after the freeze:
        cycles deep, so four reset cycles in a row clear it.
 
 The registers of these three changes only feed assertions, so synthesis
-removes them. The five changes below are functional. The first four were
-laid out again at both levels, the last at the top, whose flow it changes.
+removes them. The five changes below are functional and were laid out
+again. The last changes only the top.
 
 .. list-table::
    :header-rows: 1
