@@ -14,6 +14,7 @@ unit-tests:
 	sh tests/tile/run.sh
 	sh tests/mbist/run.sh
 	sh tests/top_smoke/run.sh
+	sh tests/top_reset/run.sh
 
 # Top-level testbench, every run
 bench:
