@@ -1,4 +1,4 @@
-// Top-level core reset test: no port takes a transfer while the logic behind it is in reset
+// Top-level core reset test
 
 `timescale 1ns/1ps
 

@@ -104,7 +104,7 @@ scratch folder before you start.
 |---|---|
 | `make ci` | the test command of continuous integration: the model test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its flow and floorplan checks, and `signoff run --early` at both levels (the top against views of the placed partition) |
 | `make bench` | every run of the top-level testbench |
-| `make unit-tests` | unit tests of the bank loop, the front end, the partition, the BIST and the top |
+| `make unit-tests` | unit tests of the bank loop, the front end, the partition, the BIST and the top, and the top's core reset from 512 set start states and 40 random power-up states |
 | `make place-tile`, `make final-tile`, `make views-tile` | the partition through placement, to GDS, and its views for the top (a timing view a corner, each in a session of its own) |
 | `make place-top`, `make cts-top`, `make final-top` | the top through placement, its clock tree, and to GDS |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's build), every own check and the top's layout picture; 3 h 25 min from an empty `build/` in run signoff-9, outside CI |
