@@ -10,7 +10,8 @@ IR drop with each partition's current drawn at its own supply joints
 The commits from 39160b9 to f3b83e2 change only records and documents.
 Release 1.1 does not contain the later changes to the ring node, the
 status handshake under a core reset and the ready and valid registers
-(commit 619e6ad, design review, section RTL freeze).
+(commit 619e6ad), or to the drain's clock gate (commit 1c360ee). The design
+review lists them in its section RTL freeze.
 
 The run
 -------
