@@ -9,6 +9,11 @@
 # 1. Functional setup: a cell on a path below 5 ps of setup moves one Vt faster where its hold
 #    in both modes has 20 ps of room. With the port-skew step's delay stages the drain's FIFO
 #    entries missed by 1.6 ps at the slow corner (their paths run over RVT and LVT cells).
+#    Then the registers at both ends of a path still below the target move the same way, under
+#    the same room at their outputs: the launch register's clock-to-output and the capture
+#    register's setup time both fall. In run signoff-11 the cells of the drain's seam sum were
+#    all SLVT after the first step, and u_drain/work_gen[0].word[63] stayed at -2.0 ps; its
+#    two LVT registers as SLVT gave +4.1 ps.
 # 2. Shift-mode hold between the core's registers and the ring's: in shift mode scan_clk reaches
 #    the ring through a chain of BUFx2 (shift_balance.tcl) that ring_clk does not pass. Making
 #    stages of it faster moves the ring's registers earlier in shift mode only, which the paths
@@ -125,8 +130,34 @@ proc flavour_rounds {mode side target room_property room way} {
     }
 }
 
-# 1. Functional setup
+# 1. Functional setup, on the data paths and then at their registers
 flavour_rounds 0 max $setup_target slack_min $hold_room faster
+
+proc register_cells {target} {
+    set cells {}
+    foreach end [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -slack_max $target \
+                     -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} continue
+            set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+            if {[llength $outputs] == 0} continue
+            dict set cells [$inst getName] [lindex $outputs 0]
+        }
+    }
+    return $cells
+}
+
+for {set round 0} {$round < $most_rounds} {incr round} {
+    set cells [register_cells $setup_target]
+    if {[dict size $cells] == 0} break
+    set found [both_modes $cells slack_min]
+    set moved 0
+    dict for {name pin} $cells {
+        if {[dict get $found $name] >= $hold_room} { incr moved [move [$block findInst $name] faster] }
+    }
+    if {$moved == 0} break
+}
 report_eco "after functional setup"
 
 # 2. Shift-mode hold: the ring's scan_clk leg, then the data paths
