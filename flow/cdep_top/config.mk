@@ -71,9 +71,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
-# Its repair of hold to a 5 ps margin (4 hold buffers, 18 new cells) stopped twice in rerouting
-# with DRT-1231 at u_drain/fifo_gen[0].entry[225] D, the second time with the new cells padded
-export CDEP_ECO_REPAIR = 0
+# Repair what routing left after the flavour changes below. In run signoff-11 the global route
+# stage's timing repair removed a buffer of a fanout split, and one BUFx2 drove 63 router loads
+# at 339 ps of routed slew against 320. The repair stopped twice in rerouting with DRT-1231 at
+# u_drain/fifo_gen[0].entry[225] D in earlier layouts, when it also buffered hold.
+export CDEP_ECO_REPAIR = 1
 # Setup, shift-mode hold and slew by cell flavours, which need no rerouting
 export CDEP_ECO_TCL = $(LEVEL_DIR)/vt_eco.tcl
 
