@@ -291,3 +291,28 @@ that judged them.
      - The east corners were 48.6 um beyond the last column; own IR check
        5.97% / 4.16% to 3.13% / 3.68%, still above 1.4%
        (runs/top-ir-1.rst).
+
+Implementation changes after release 1.1
+----------------------------------------
+
+The drain's clock gate change (RTL freeze above) was laid out again at the
+top in run signoff-11, whose routed database needed two changes to the
+top's ECO step. Both run on the routed database and reroute no more than
+the nets that they touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason and result
+   * - The registers at both ends of a path still below the setup target
+       move one Vt faster, under the same hold room as the path's cells
+       (flow/cdep_top/vt_eco.tcl).
+     - Every cell of the drain's seam sum between its registers was already
+       SLVT, and ``u_drain/work_gen[0].word[63]`` stayed at -2.0 ps at SS.
+       Three registers made SLVT gave +5.1 ps, with hold unchanged.
+   * - The routed repair is on at the top (flow/cdep_top/config.mk, ECO).
+     - The global route stage's timing repair removed a buffer of a fanout
+       split, so one BUFx2 drove 63 router loads at 339 ps of routed slew
+       against 320 ps. The repair added two buffers on that net and
+       rerouted 66 nets with no router violation left.
