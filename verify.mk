@@ -57,7 +57,8 @@ picture-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb
 # Every level from a clean checkout to GDS, the whole sign-off of each level with its figures
 # recorded in runs/signoff.csv, the project's own checks, and the layout picture of the top.
 # Outside CI: it takes hours. The partition's sign-off runs beside the top's build (make -j 2),
-# each at its pinned core count. Every step runs, and the target fails if any of them did.
+# each at its pinned core count, and the top's sign-off after both, since its levels check reads
+# the partition's report. Every step runs, and the target fails if any of them did.
 SIGNOFF_CORES ?= 4
 STAGE_TIMES := $(BUILD)/stage_times.txt
 
@@ -69,7 +70,8 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile $(TOP_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory -k signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory image-top || status=1; \
 	sh scripts/stage_times.sh $(BUILD) | tee $(STAGE_TIMES); \
