@@ -62,3 +62,5 @@ signoff-9-release,39160b9,cdep_top,signoff --release,,,,,,,,
 top-tree-check-1,39160b9,cdep_top,cts,,,,,,,,
 signoff-10,77cdd58,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
 signoff-10,77cdd58,cdep_top,signoff,20717,0.0067,0.0,0.0085,0,0,3073,86.4
+signoff-11,0ae6bbb,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
+signoff-11,1af802d,cdep_top,signoff,21121,0.0058,0.0,0.0081,0,0,3103,86.4
