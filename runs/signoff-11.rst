@@ -5,7 +5,8 @@ Run signoff-11 lays out the design of commit 1c360ee (RTL) at the top and
 signs off both levels. The partition's inputs did not change, so its stages
 and views are those of signoff-10. Both levels reach SIGNOFF PASS with
 ``--record``, the top in a second sign-off run after the first failed on
-its levels check alone. Every own check passes except top-ir.
+its levels check alone. Every own check passes except top-ir, as before,
+and flat timing, which now misses hold at FF by 5.9 ps.
 
 The fault and its mend
 ----------------------
