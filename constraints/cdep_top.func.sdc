@@ -31,6 +31,15 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# The partition's timing views hold one delay a clock-to-output arc, written without derates and
+# not split by edge: its earliest clock-to-output inside the partition is 0.870 to 0.965 of the
+# view's arc (272 outputs, three corners, 4 fF), so early paths out of a partition take 0.87 of it.
+# The flat netlist has no such cell, and keeps the global derate.
+set partition_views [get_lib_cells -quiet */cdep_tile]
+if {[llength $partition_views] > 0} {
+    set_timing_derate -early 0.87 -cell_delay $partition_views
+}
+
 # Particle streams from the pusher
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 380 [get_ports {ptcl0_valid ptcl0_data[*] ptcl1_valid ptcl1_data[*]}]
