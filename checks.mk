@@ -19,8 +19,8 @@ RUN_CHECK = @mkdir -p $(CHECKS); ($(2)) 2>&1 | tee $(CHECKS)/$(1).log; \
 	*) echo "$(1) FAIL: stopped without a verdict, see $(CHECKS)/$(1).log"; exit 1 ;; \
 	esac
 
-.PHONY: checks stamps scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir ir-maps mbist-netlist
-checks: stamps scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir mbist-netlist
+.PHONY: checks stamps scan-shift scan-shift-tile scan-shift-top four-state flat-timing slvt-share utilization bank-assert top-ir ir-maps mbist-netlist view-arcs
+checks: stamps scan-shift-tile scan-shift-top four-state flat-timing view-arcs slvt-share utilization bank-assert top-ir mbist-netlist
 
 # Hold every script that a stage runs to that stage's content stamp
 stamps:
@@ -44,6 +44,10 @@ four-state:
 
 flat-timing:
 	$(call RUN_CHECK,flat-timing,sh scripts/flat_timing.sh $(TOP_DB) $(TILE_DB))
+
+# The partition's earliest clock-to-output against its views' arcs and the top's early derate on them
+view-arcs:
+	$(call RUN_CHECK,view-arcs,sh scripts/view_arcs.sh $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_VIEWS))
 
 slvt-share:
 	$(call RUN_CHECK,slvt-share,CHECK_TILE_DB=$(TILE_DB) CHECK_TOP_DB=$(TOP_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl)

@@ -32,12 +32,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # The partition's timing views hold one delay a clock-to-output arc, written without derates and
-# not split by edge: its earliest clock-to-output inside the partition is 0.870 to 0.965 of the
-# view's arc (272 outputs, three corners, 4 fF), so early paths out of a partition take 0.87 of it.
+# not split by edge: its earliest clock-to-output inside the partition is 0.8696 to 0.965 of the
+# view's arc (272 outputs, three corners, 4 fF; check view-arcs), so early paths out of a partition
+# take 0.86 of it.
 # The flat netlist has no such cell, and keeps the global derate.
 set partition_views [get_lib_cells -quiet */cdep_tile]
 if {[llength $partition_views] > 0} {
-    set_timing_derate -early 0.87 -cell_delay $partition_views
+    set_timing_derate -early 0.86 -cell_delay $partition_views
 }
 
 # Particle streams from the pusher
