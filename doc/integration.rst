@@ -63,6 +63,17 @@ you source an SDC, so that clocks are propagated and the port budgets count
 from the mean clock arrival at the registers; the SDCs take that arrival from
 the sign-off helper ``sdc.tcl`` that they source.
 
+Each Liberty view holds one delay for a clock-to-output arc, written without
+the constraints' derates and with its rise and fall tables near each other
+where the two edges differ inside the level. Timed by such a view, an early
+path out of the level is shortened by the chip's early derate less than the
+level's own early timing shortens it. At the partition, the earliest
+clock-to-output is 0.8696 to 0.965 of the view's arc (own check view-arcs,
+272 outputs at three corners), and the top's constraints take early paths
+out of a partition at 0.86 of the arc. The top's own views were not
+measured this way; judge hold on paths out of the block by flat timing, or
+with an early derate on the block's arcs that you have measured.
+
 West-edge port order
 --------------------
 

@@ -125,7 +125,7 @@ scratch folder before you start.
 | `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC a mode for each level, with a checksummed manifest (doc/integration.rst) |
 | `make ir-maps`, `make picture-top` | the drop maps and the layout picture in runs/ |
 | `make grid-trial-top` | the drop of the placed top's grid with each partition drawn at its power, an estimate to judge a grid change before routing |
-| `make checks` (or `make stamps`, `scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`, `slvt-share`, `utilization`, `bank-assert`) | the project's own checks |
+| `make checks` (or `make stamps`, `scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`, `view-arcs`, `slvt-share`, `utilization`, `bank-assert`) | the project's own checks |
 
 Each flow stage reruns when the content of its inputs changes (flow/hash.sh:
 files by content, configuration files by section), and `make stamps` checks
