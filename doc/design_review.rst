@@ -296,9 +296,10 @@ Implementation changes after release 1.1
 ----------------------------------------
 
 The drain's clock gate change (RTL freeze above) was laid out again at the
-top in run signoff-11, whose routed database needed two changes to the
-top's ECO step. Both run on the routed database and reroute no more than
-the nets that they touch.
+top. Its routed database needed two changes to the top's ECO step, which
+run on the routed database and reroute no more than the nets that they
+touch. Flat timing then found a hold miss that the top's constraints did
+not show, and the third change below mends it (run signoff-12).
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +317,13 @@ the nets that they touch.
        split, so one BUFx2 drove 63 router loads at 339 ps of routed slew
        against 320 ps. The repair added two buffers on that net and
        rerouted 66 nets with no router violation left.
+   * - The top's constraints, in both modes, take early paths out of a
+       partition at 0.86 of its views' clock-to-output arc, and the own
+       check view-arcs holds that factor at or below the partition's own
+       earliest arrival over the arc.
+     - The views hold one delay an arc, without derates and not split by
+       edge. The top's sign-off read +8.1 ps of hold at FF on the drain's
+       line registers fed by ``u_tile3``, and flat timing -5.9 ps. The
+       partition's earliest arrival is 0.8696 to 0.965 of the arc. With
+       the derate, the top's hold repair saw those paths, and flat timing
+       reads +15 ps on them and +6 ps in all (runs/signoff-12.rst).
