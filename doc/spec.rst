@@ -604,6 +604,6 @@ there is 2.3% on VDD and 2.5% on VSS (run signoff-7). With the grid at the
 deck's densest, a bank row turned to face the spine reaches about 1.7% in
 a what-if, so 1.4% needs a finer bump pitch than 50 um (run records
 top-ir-1 and top-ir-2).
-The drop figures are the same in runs signoff-8 to signoff-11. The drop
-maps of both levels, one a net (run signoff-11), are in the run record
+The drop figures are the same in runs signoff-8 to signoff-12. The drop
+maps of both levels, one a net (run signoff-12), are in the run record
 Static drop maps.

@@ -23,16 +23,16 @@ cdep_top,bench_cycles,18890
 cdep_top,bench_particles_per_kcycle,2000
 cdep_top,bench_steady_end_ns,11928
 cdep_top,bench_steady_start_ns,2272
-cdep_top,cell_area_um2,3102.71
+cdep_top,cell_area_um2,3144.38
 cdep_top,core_area_um2,106717
 cdep_top,die_area_um2,106717
 cdep_top,excepted_endpoints,256
 cdep_top,exceptions,12
-cdep_top,hold_slack_ns,0.008076
+cdep_top,hold_slack_ns,0.006219
 cdep_top,max_delays_ns,0.943
 cdep_top,period_ns,0.943
-cdep_top,power_mw,483.12
-cdep_top,setup_slack_ns,0.005792
+cdep_top,power_mw,483.128
+cdep_top,setup_slack_ns,0.005186
 cdep_top,synth_cells,15201
 cdep_top,timed_endpoints,16726
-cdep_top,wire_length_um,341221
+cdep_top,wire_length_um,341789
