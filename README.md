@@ -24,15 +24,16 @@ drop (top-ir), so the design is **not signed off** as the statement of
 work asks.
 
 - Partition `cdep_tile`: **SIGNOFF PASS** (28 checks). Its inputs did not
-  change, so its stages and views and its figures are those of signoff-10
-  and signoff-11.
+  change, so its stages, views and figures are those of signoff-10 and
+  signoff-11.
 - Top `cdep_top`: **SIGNOFF PASS** (30 checks). It was laid out again from
   synthesis for one change to its constraints. Early paths out of a
   partition now take 0.86 of the partition view's clock-to-output arc.
   The views hold one delay an arc, without derates and not split by edge,
   while the partition's own earliest arrival is 0.8696 to 0.965 of that
-  arc. The top's sign-off had read +8.1 ps of hold at FF on the drain's
-  line registers fed by `u_tile3`, where flat timing read -5.9 ps. The
+  arc. In run signoff-11 the top's sign-off read +8.1 ps of hold at FF on
+  the drain's line registers fed by `u_tile3`, where flat timing read
+  -5.9 ps. The
   drain's clock gate also opens while `control_rst_n` is low, so that
   `cur_valid` falls at the fourth `clk` edge after `rst_n` falls from any
   start state (doc/design_review.rst, RTL freeze). Every ECO step runs in
