@@ -64,6 +64,8 @@ signoff-10,77cdd58,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
 signoff-10,77cdd58,cdep_top,signoff,20717,0.0067,0.0,0.0085,0,0,3073,86.4
 signoff-11,0ae6bbb,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
 signoff-11,1af802d,cdep_top,signoff,21121,0.0058,0.0,0.0081,0,0,3103,86.4
+view-derate-1,ecd95e5,cdep_top,signoff-timing,,,,-0.0097,,,,
+signoff-12-stopped,f32fb44,cdep_top,place,,,,,,,,
 signoff-12,57a8208,cdep_tile,signoff,52882,0.0116,0.0,0.0074,0,0,7443,52.2
 signoff-12,57a8208,cdep_top,grt,,-0.0004,-0.0004,0.0100,0,,,
 signoff-12,57a8208,cdep_top,signoff,21691,0.0052,0.0,0.0062,0,0,3144,86.4

@@ -69,7 +69,10 @@ The change
   0.87 (0.8696 at ``scan_out[5]``, slow) and passes on 0.86.
 
 The first ``make signoff`` of f32fb44 was stopped in the top's placement
-and begun again at 57a8208.
+and begun again at 57a8208 (row signoff-12-stopped in runs.csv; it
+judged nothing). The top timings with the early derate on the signoff-11
+database above are row view-derate-1 (0.87 at FF: hold -9.7 ps, TNS
+-238.9 ps).
 
 The routed top
 --------------
